@@ -60,8 +60,12 @@ foreach name $outer_slices {
 set outer_x1 [expr {$x - $outer_gap}]
 set outer_top [expr {$core_ly + $slice_height}]
 
-# Inner row about 100 um above, pins facing south, with 80 um gaps that let
-# the canyon reach the core.
+# Inner row about 100 um above, mirrored like the outer row so that its pins
+# face north into the core. With its pins facing south into the canyon (run3),
+# the flops of both rows sat in the canyon, and about 1,700 of their routes to
+# the core had to cross the inner row, which blocks Metal2 to Metal4: 32,530 of
+# the estimate's 37,183 overflow lay over it. The canyon now serves the outer
+# row alone, and the 80 um gaps let its routes reach the core.
 set canyon 100.0
 set inner_gap 80.0
 set count [llength $inner_slices]
@@ -70,7 +74,7 @@ set inner_y [snap_y [expr {$outer_top + $canyon}]]
 set x [snap_x [expr {$core_lx + ($core_width - $row_width) / 2}]]
 set inner_gaps {}
 foreach name $inner_slices {
-    place_macro -macro_name $name -location [list $x $inner_y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $inner_y] -orientation MX -exact
     lappend inner_gaps [expr {$x + $slice_width}]
     set x [snap_x [expr {$x + $slice_width + $inner_gap}]]
 }

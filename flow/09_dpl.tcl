@@ -19,11 +19,3 @@ report_design_area
 
 global_connect
 write_db $build/09_dpl.odb
-
-# Congestion estimate only, with the routing stage's layer adjustments. The database above is saved without it.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# A few rip-up rounds are enough for an estimate, and the full 50 take hours here.
-global_route -allow_congestion -congestion_iterations 5 -verbose \
-    -congestion_report_file $build/reports/place_congestion.rpt

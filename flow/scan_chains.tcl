@@ -93,7 +93,11 @@ proc snake_order {insts} {
         set band [expr {int($y / 37800)}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    # lsort is stable, so the last sort gives the main key: bands, and x within a band.
+    # (Sorting by band first and x last, as up to run4, ordered the flops in
+    # columns across the whole height, and about 9,500 chain and scan-enable
+    # nets ran north-south across the inner slice row.)
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 proc split_chains {units count} {

@@ -117,12 +117,13 @@ foreach inst $macros {
 }
 verdict macro_legal [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : "placed inside the core, on the grid, no overlap"}]
 
-# Pins sit on the bottom edge of both masters, so a macro against the south
-# edge must be mirrored (MX) and every other one upright (R0).
+# Pins sit on the bottom edge of both masters, so the two rows of the canyon in
+# the south half must be mirrored (MX), pins north, and the macros on the north
+# edge upright (R0), pins south.
 set problems {}
 foreach inst $macros {
     set box [$inst getBBox]
-    set south [expr {[$box yMin] == [$core yMin]}]
+    set south [expr {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]}]
     set orient [$inst getOrient]
     set wanted [expr {$south ? "MX" : "R0"}]
     if {$orient ne $wanted} {
@@ -279,7 +280,7 @@ if {$hard < $wanted_hard || $soft < $wanted_soft || $partial > 0} {
     lappend problems "blockages: $hard hard (want $wanted_hard), $soft soft (want $wanted_soft), $partial partial (want none)"
 }
 
-# The canyon must hold the slices' write, capture and correction flops.
+# The canyon must hold the outer slices' write, capture and correction flops.
 set canyon_cells 0
 if {[llength $outer] && [llength $inner]} {
     set canyon_box [list [lindex [box_um [lindex $outer 0]] 0] [lindex [box_um [lindex $outer 0]] 3] \
@@ -469,7 +470,14 @@ foreach port $scan_ins {
             break
         }
         if {![llength $next]} {
+            # The last flop may also drive a functional output, so the end is
+            # the scan_out among the ports it reaches.
             set end [lindex $outputs 0]
+            foreach output $outputs {
+                if {[string match scan_out* $output]} {
+                    set end $output
+                }
+            }
             break
         }
         incr length
