@@ -89,9 +89,17 @@ module dsrx_tb;
       end
     end
 
+  // A falling edge counts only after the clock's first rising edge: a netlist
+  // simulation may start a clock at 1, and its fall at time 0 comes before
+  // any register has seen a clock or a reset edge.
+  bit core_clock_seen = 0;
+  bit ref_clock_seen = 0;
+  always @(posedge clk_core) core_clock_seen <= 1;
+  always @(posedge clk_ref) ref_clock_seen <= 1;
+
   // Outputs against the reference, in the middle of the cycle
   always @(negedge clk_core)
-    if (bench != null && !bench.finished) begin
+    if (bench != null && !bench.finished && core_clock_seen) begin
       bench.mac_data0 = mac_data0;
       bench.mac_ctrl0 = mac_ctrl0;
       bench.mac_valid0 = mac_valid0;
@@ -108,7 +116,7 @@ module dsrx_tb;
     end
 
   always @(negedge clk_ref)
-    if (bench != null && !bench.finished) begin
+    if (bench != null && !bench.finished && ref_clock_seen) begin
       bench.ref_cycle++;
       if (!bench.ref_in_reset && !bench.los_allowed && bench.ref_cycle > 4)
         bench.expect_true(!ref_los, "ref_los high while traffic flows");

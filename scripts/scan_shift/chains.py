@@ -14,7 +14,8 @@ CHECKED_BITS = 64
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
-REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+# Buffers, inverters and the delay cells that hold repair puts on scan paths.
+REPEATER = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+)$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 
@@ -76,7 +77,7 @@ class Netlist:
         return [name for name, cell in self.cells.items() if PLAIN_FLOP.match(cell)]
 
     def next_stops(self, net):
-        """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+        """Scan inputs and scan_out ports that a net reaches through buffers, inverters and delay cells."""
         stops = []
         pending = [(net, False)]
         visited = set()

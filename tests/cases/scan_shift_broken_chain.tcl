@@ -7,7 +7,7 @@ proc scan_load {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
             set found [scan_load [[$inst findITerm X] getNet]]
             if {$found ne ""} {
                 return $found
