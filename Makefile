@@ -13,11 +13,13 @@ OPENROAD = FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(NETLIST) FLOW_THREADS=$(THREADS) \
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan gpl place check-floorplan early cts route final views signoff FORCE
+.PHONY: synth floorplan gpl place congestion check-floorplan early cts route final views signoff FORCE
 .SECONDARY:
 
 # synthesis
@@ -51,10 +53,34 @@ $(BUILD)/06_pdn.hash: $(BUILD)/05_scan.odb
 $(BUILD)/07_gpl.hash: $(BUILD)/06_pdn.odb flow/scan_chains.tcl
 $(BUILD)/08_repair.hash: $(BUILD)/07_gpl.odb
 $(BUILD)/09_dpl.hash: $(BUILD)/08_repair.odb
+$(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb
+$(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl
+$(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
+$(BUILD)/13_final.hash: $(BUILD)/12_drt.odb
+
+# Congestion estimate of the placed design with the routing settings.
+congestion: $(BUILD)/09_dpl.odb
+	$(OPENROAD) -log $(BUILD)/logs/congestion.log flow/congestion.tcl
 
 floorplan: $(BUILD)/06_pdn.odb
 gpl: $(BUILD)/07_gpl.odb
 place: $(BUILD)/09_dpl.odb
+cts: $(BUILD)/10_cts.odb
+route: $(BUILD)/12_drt.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+$(BUILD)/final.odb: $(BUILD)/13_final.odb
+	cp $< $@
+
+# GDS by the flow's own KLayout merge of the final DEF with the cell and SRAM
+# layouts, run in the flow's results folder so that the LEF paths resolve.
+ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/dsrx/base
+$(BUILD)/final.gds: $(BUILD)/13_final.odb
+	cp $(BUILD)/results/final.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(BUILD)/logs/ihp-sg13g2/dsrx/base $(BUILD)/reports/ihp-sg13g2/dsrx/base
+	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Placed design against the floorplan and scan targets. CI, which stops at
 # global placement, gives PLACED=07_gpl.
@@ -68,10 +94,22 @@ early: $(BUILD)/$(PLACED).odb
 	@test -f signoff/dsrx.toml || { echo "early: signoff/dsrx.toml does not exist yet"; exit 1; }
 	signoff run signoff/dsrx.toml --early $(BUILD)/$(PLACED).odb
 
-# later stages
-cts route final views signoff:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+# sign-off of the final database and the project's own checks on it
+# Every step runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	@failed=""; \
+	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=final || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC.
+views: $(BUILD)/final.gds $(BUILD)/13_final.odb
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
+	cp $(BUILD)/final.gds $(BUILD)/views/dsrx.gds
 
 # verification
 .PHONY: model-check unit ci-function picture

@@ -1,0 +1,344 @@
+# Clock trees, the early SRAM branch, and setup and hold repair on the built tree
+source flow/setup.tcl
+open_stage 09_dpl
+
+set block [ord::get_db_block]
+
+# Setup repair on the ideal clock can leave a chain of rebuffer cells on a side
+# path: in run3 48 in a row on a counter's feedback in the search, which failed
+# by 1.56 ns once the tree was built. Chains of four or more come out before the
+# tree, and the repairs below rebuild what the timing needs.
+proc rebuffer_chains {min_length} {
+    set next [dict create]
+    set pointed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} {
+            continue
+        }
+        set out [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        dict set next [$inst getName] ""
+        if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next [$inst getName] [[lindex $loads 0] getName]
+            dict set pointed [[lindex $loads 0] getName] 1
+        }
+    }
+    set chains {}
+    dict for {name following} $next {
+        if {[dict exists $pointed $name]} {
+            continue
+        }
+        set chain [list $name]
+        while {[dict get $next [lindex $chain end]] ne ""} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+set chains [rebuffer_chains 4]
+set chain_cells [concat {*}$chains]
+puts "10_cts: [llength $chains] rebuffer chains of four or more, [llength $chain_cells] cells"
+# remove_buffers with an empty list, or with one list of cells, strips every
+# buffer of the design (21,655 of them in a trial), so it takes the names as
+# separate arguments, and the count of instances must fall by exactly the chains.
+if {[llength $chain_cells] > 0} {
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$chain_cells
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed != [llength $chain_cells]} {
+        error "10_cts: remove_buffers took $removed instances for [llength $chain_cells] chain cells"
+    }
+}
+
+set core_net [[$block findBTerm clk_core] getNet]
+set core_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {[$core_pin_box xMax] + 30000}]
+set root_y [$core_pin_box yMin]
+set dbu [$block getDbUnitsPerMicron]
+
+# Review finding R4: SRAM input hold is up to 1.06 ns at the slow corner, so
+# the macros' clock pins leave the register tree for a branch of their own,
+# which the tree builder buffers separately and which hangs on the clock port
+# ahead of the register tree.
+set sram_net [odb::dbNet_create $block clk_sram]
+$sram_net setSigType CLOCK
+set sram_pins 0
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        $iterm disconnect
+        $iterm connect $sram_net
+        incr sram_pins
+    }
+}
+if {$sram_pins != 20} {
+    error "10_cts: expected 20 SRAM clock pins on clk_core, found $sram_pins"
+}
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_sram_root]
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect $core_net
+[$sram_root findITerm X] connect $sram_net
+global_connect
+
+# The kit's fanout limit of 8 holds on the clock too: leaves of 8 sinks. At
+# 100 um between buffers the tree was 4.2 ns deep at the slow corner, at 250 um
+# 3.3 ns, with the same spread.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 250 -apply_ndr none -repair_clock_nets
+
+# If the tree builder has hung the branch's root on a leaf of the register
+# tree, put it back on the clock port.
+set sram_input [$sram_root findITerm A]
+if {[[$sram_input getNet] getName] ne [$core_net getName]} {
+    puts "10_cts: SRAM branch root moved back from [[$sram_input getNet] getName] to the clock port"
+    $sram_input disconnect
+    $sram_input connect $core_net
+}
+
+# The tree builder balances the clock gates' subtrees against the ungated tree
+# coarsely: after it, the groups' mean arrivals at the slow corner spread over
+# about 0.9 ns, while each group spreads by less than 0.2 ns. Each group (the
+# subtree of one clock gate, or the ungated tree) is therefore delayed at its
+# entry by buffers until its mean is within a buffer of the latest group's.
+
+# Buffers of the tree above a clock gate, which the gate's subtree shares with
+# the others: a group must not be delayed there.
+proc shared_buffers {port_net} {
+    set shared [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        while {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $port_net} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set parent [$driver getInst]
+            dict set shared [$parent getName] 1
+            set iterm [$parent findITerm A]
+            if {$iterm eq "NULL"} {
+                break
+            }
+        }
+    }
+    return $shared
+}
+
+# Entry of a register's clock group: walks up from its clock pin through the
+# tree's buffers to a clock gate's CLK (the gate's group), or to the top of a
+# branch that holds only ungated registers, below the shared buffers or the
+# clock port. Returns the entry pin and the group's name.
+proc clock_entry_of {iterm port_net shared} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq $port_net} {
+            return [list $iterm "ungated [[$iterm getInst] getName]"]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list $iterm other_clock]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [list [$inst findITerm CLK] [$inst getName]]
+        }
+        if {[dict exists $shared [$inst getName]]} {
+            return [list $iterm "ungated [[$iterm getInst] getName]"]
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            error "10_cts: [$inst getName] ([[$inst getMaster] getName]) in the clock tree is neither a buffer nor a clock gate"
+        }
+    }
+}
+
+proc sta_pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Groups of the core clock's registers: name, entry pin, mean arrival
+# (min_max "max": late at the slow corner, "min": early at the fast one) and size.
+proc clock_groups {min_max} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm clk_core] getNet]
+    set shared [shared_buffers $port_net]
+    set entries [dict create]
+    set arrivals [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![$master isSequential] || [$master getName] eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        set clk [$inst findITerm CLK]
+        if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+            continue
+        }
+        lassign [clock_entry_of $clk $port_net $shared] entry group
+        if {$group eq "other_clock"} {
+            continue
+        }
+        if {[dict exists $entries $group] && [dict get $entries $group] ne $entry} {
+            error "10_cts: clock group $group has more than one entry"
+        }
+        dict set entries $group $entry
+        dict lappend arrivals $group [get_property [sta_pin_of $clk] arrival_${min_max}_rise]
+    }
+    set groups {}
+    dict for {group values} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend groups [list $group [dict get $entries $group] $mean [llength $values]]
+    }
+    return $groups
+}
+
+# One buffer ahead of an entry pin, beside its instance.
+set ::clock_buffers 0
+proc delay_entry {iterm cell prefix} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set name ${prefix}_$::clock_buffers
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [sta_pin_of $iterm] -buffer_cell $cell \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name
+    incr ::clock_buffers
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A buffer of the chain takes about 0.1 ns at the slow corner; three rounds of
+# insertion, each re-measured, bring every group within one buffer.
+set buffer_delay 0.1
+for {set balance_round 0} {$balance_round < 3} {incr balance_round} {
+    set groups [clock_groups max]
+    set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
+    set earliest [tcl::mathfunc::min {*}[lmap group $groups {lindex $group 2}]]
+    puts [format "10_cts: balance round %d, %d groups, mean arrivals %.3f to %.3f ns" $balance_round [llength $groups] $earliest $latest]
+    set inserted 0
+    foreach group $groups {
+        lassign $group name entry mean size
+        set count [expr {int(($latest - $mean) / $buffer_delay)}]
+        for {set i 0} {$i < $count} {incr i} {
+            delay_entry $entry sg13g2_buf_2 clk_balance
+            incr inserted
+        }
+    }
+    puts "10_cts: balance round $balance_round inserted $inserted buffers"
+    if {$inserted == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+foreach group [lsort -real -index 2 [clock_groups max]] {
+    puts [format "10_cts: group %-56s %5d registers, mean %.3f ns" [lindex $group 0] [lindex $group 3] [lindex $group 2]]
+}
+
+# Lead of the SRAM branch over the register tree: the mean clock arrival at
+# the register clock pins less the latest arrival at an SRAM clock pin, with
+# late arrivals ("max", the slow corner) or early ones ("min", the fast corner).
+proc branch_lead {min_max} {
+    set sram_latest -1e9
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_${min_max}_rise]
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            if {$arrival > $sram_latest} {
+                set sram_latest $arrival
+            }
+        } elseif {![string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [list [expr {$sum / $count - $sram_latest}] [expr {$sum / $count}] $sram_latest]
+}
+
+# The branch should lead by about 1.0 ns at the slow corner and by at least
+# 0.45 ns at the fast corner. Too little lead delays the register tree at its
+# roots; more than 1.2 ns at the slow corner, with the fast lead above 0.5 ns,
+# delays the branch.
+set sram_entry [$sram_root findITerm A]
+set register_entries {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm getInst] ne $sram_root && [$iterm isInputSignal]} {
+        lappend register_entries $iterm
+    }
+}
+set lead_buffers 0
+while {1} {
+    lassign [branch_lead max] lead_slow mean_slow sram_slow
+    lassign [branch_lead min] lead_fast mean_fast sram_fast
+    puts [format "10_cts: register mean %.3f / %.3f ns, latest SRAM %.3f / %.3f ns, lead %.3f / %.3f ns (late slow / early fast)" \
+        $mean_slow $mean_fast $sram_slow $sram_fast $lead_slow $lead_fast]
+    if {$lead_buffers >= 16} {
+        error "10_cts: the SRAM branch lead did not settle after $lead_buffers buffers"
+    }
+    if {$lead_slow < 1.0 || $lead_fast < 0.45} {
+        foreach iterm $register_entries {
+            delay_entry $iterm sg13g2_buf_8 clk_core_delay
+        }
+    } elseif {$lead_slow > 1.2 && $lead_fast > 0.5} {
+        delay_entry $sram_entry sg13g2_buf_8 clk_sram_delay
+    } else {
+        break
+    }
+    incr lead_buffers
+    estimate_parasitics -placement
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc flow/dsrx_func.sdc
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+
+# Hold repair with scan_en free, so that the shift paths between neighbouring
+# scan flops are repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+file mkdir $build/reports
+lassign [branch_lead max] lead_slow mean_slow sram_slow
+lassign [branch_lead min] lead_fast mean_fast sram_fast
+set summary [open $build/reports/cts_sram_branch.txt w]
+puts $summary [format "clock balance and lead buffers: %d" $::clock_buffers]
+puts $summary [format "register tree mean arrival: %.3f ns late (slow), %.3f ns early (fast)" $mean_slow $mean_fast]
+puts $summary [format "latest SRAM clock arrival: %.3f ns late (slow), %.3f ns early (fast)" $sram_slow $sram_fast]
+puts $summary [format "SRAM branch lead: %.3f ns (slow), %.3f ns (fast)" $lead_slow $lead_fast]
+close $summary
+report_checks -path_delay min -group_path_count 5 -scenes slow -digits 3 \
+    -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] > $build/reports/cts_sram_hold_slow.txt
+report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3 \
+    -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] > $build/reports/cts_sram_hold_fast.txt
+report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -scenes fast -digits 3 > $build/reports/cts_hold.txt
+report_clock_skew > $build/reports/cts_skew.txt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+global_connect
+write_db $build/10_cts.odb

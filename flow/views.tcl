@@ -1,0 +1,34 @@
+# Hand-off views of the final database for one corner: VIEW_CORNER is slow or
+# fast. Each corner runs in a session of its own with only that corner's
+# Liberty loaded, since with both loaded the fast view took the slow corner's
+# header and, by the flow's own notes, can take its clock-to-output.
+set ::clock_tree_built 1
+set view_corner $::env(VIEW_CORNER)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(FLOW_THREADS)
+
+set corner_files [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $sram_dir/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+        $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $sram_dir/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+        $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+foreach lib [dict get $corner_files $view_corner] {
+    read_liberty $lib
+}
+read_db $build/13_final.odb
+read_sdc flow/dsrx_func.sdc
+read_spef $build/results/final.spef
+
+file mkdir $build/views
+# The abstract and the netlist are the same at both corners.
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/dsrx.lef
+    write_verilog $build/views/dsrx.v
+    write_sdc -no_timestamp $build/views/dsrx.sdc
+    file copy -force $build/results/final.spef $build/views/dsrx.spef
+}
+write_timing_model -library_name dsrx_$view_corner $build/views/dsrx_$view_corner.lib
