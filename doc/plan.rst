@@ -338,6 +338,11 @@ With about 9,500 core flops the sixteen core chains hold 594 or 595 flops each, 
 The chains are ordered by location, and a synchroniser's first stage is always followed by its second stage, so no chain ends on a first stage.
 ``scan_en`` drives a tree of buffers with eight loads each.
 
+The clock trees are built after placement with leaves of at most eight sinks, the kit's fanout limit.
+The tree builder gives each clock gate's subtree and the ungated registers a tree of their own and balances them only coarsely, so the flow then measures the mean late arrival of each of these groups at the slow corner and delays each group at its entry (the gate's clock pin, or the top of an ungated branch) by buffers until it is within one buffer of the latest group.
+The SRAM clock pins have a branch of their own from the clock port, which leads the register tree (see Margins).
+Once the tree is built the constraints are read again, so that the port budgets count from the registers' mean clock arrival.
+
 Floorplan
 ---------
 
@@ -350,8 +355,9 @@ The macros follow the data flow.
 
 * The codeword buffer lies along the south edge as a canyon.
   Slices 0 to 4 lie against the south edge, mirrored so that their pins face north, with 20 um gaps (5 x 420 um + 4 x 20 um + 2 x 20 um = 2,220 um, which fits the core width).
-  Slices 5 to 8 lie in an inner row about 100 um above, pins facing south, with 80 um gaps that let the canyon's wires reach the core.
-  The canyon holds each slice's write, capture and correction flops.
+  Slices 5 to 8 lie in an inner row about 100 um above, mirrored too, so that their pins face north into the core, with 80 um gaps that let the canyon's wires reach the core.
+  The canyon holds the outer slices' write, capture and correction flops, and the inner slices' flops lie north of their row.
+  With the inner row's pins facing south into the canyon (``run3``), the flops of both rows sat in the canyon and about 1,700 of their routes had to cross the inner row, which blocks Metal2 to Metal4; 32,530 of the congestion estimate's 37,183 overflow lay over it.
   It has no blockage, because a partial blockage there kept the global placer out of it altogether in ``run1``.
 * The two bitmap macros lie side by side along the north edge from the north-east corner (2 x 784 um), pins facing south, with their address and DOUT capture flops under the pin edge.
 * The aligner, codeword sync and syndrome unit fall in the west third, the solvers and the search in the middle, and the descrambler, decoder and frame units in the east third, by timing-driven placement from the pins.
@@ -370,6 +376,6 @@ Margins
 The SRAM clock-to-output is about 5.1 ns of the 7.27 ns period at the slow corner, so every macro input comes straight from a flop and ``DOUT`` goes straight into a flop.
 The read path then has about 1.8 ns of slack before wires with ideal clocks.
 SRAM input hold is up to 0.98 ns on the address and 1.06 ns on the bitmap data and mask at the slow corner, so the macros' clock pins must hang on a branch about 1.0 ns ahead of the register tree (at least 0.45 ns at the fast corner).
-The read path loses the same amount, and the write side keeps about 5 ns of slack.
-The clock tree is not built yet, so this branch is planned but not measured.
+An early macro clock moves the launch of the read path earlier, so the read path gains the lead, while the address and write side, which the macro captures, loses it from its 5 ns of slack.
+The flow builds the branch from its own root buffer on the clock port and delays the register tree's root behind a chain of buffers until the branch leads by at least 1.05 ns late at the slow corner and 0.5 ns early at the fast corner; the lead it reached is in the record of each run.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is the flow from synthesis onwards on one commit of the RTL, in ``build/<run>`` (``make place BUILD=build/<run>``), at the slow corner in ``func`` with 0.22 ns setup uncertainty and a 5% derate.
+Each run is the flow from synthesis onwards on one commit of the RTL, in ``build/<run>`` (``make place BUILD=build/<run>``, then ``make cts``, ``route`` and ``final``), at the slow corner in ``func`` with 0.22 ns setup uncertainty and a 5% derate.
 Slacks before the clock tree use ideal clocks and wires estimated from the placement.
 Hold is not judged before the clock tree.
 
@@ -45,6 +45,36 @@ Hold is not judged before the clock tree.
      - not routed
      - 2,471,038 with macros, 56%
 
+   * - ``run3``
+     - P = 13, frame-unit compensation fix
+     - clock tree (routing only as a dirty pass)
+     - -0.067 placed, -1.560 after the tree
+     - -0.087 placed, -1.853 after the tree
+     - +0.043 after the tree (fast)
+     - 38,935 estimate (32,530 over the inner slice row)
+     - see record
+     - 2,589,926 with macros, 58%
+
+   * - ``run4``
+     - as ``run3``, inner slice row mirrored
+     - clock tree (routing only as a dirty pass)
+     - -0.157 placed, -0.969 after the tree
+     - -0.214 placed, -216.8 after the tree
+     - +0.050 after the tree (fast)
+     - 28,709 estimate (about 24,000 over the inner slice row)
+     - see record
+     - 2,593,461 with macros, 58%
+
+   * - ``run5``
+     - frozen RTL, floorplan of ``run4``, scan chains in bands
+     - detailed routing (running at the time of this record)
+     - -0.029 placed, -0.733 after the tree, -0.499 after global-route repair
+     - -0.029 placed, -54.4 after the tree, -2.887 after global-route repair
+     - +0.043 after the tree (fast); -0.159 on a scan input with scan_en free after global-route repair
+     - 10 estimate after placement, 0 at global route
+     - 41,055 after the first detailed-routing round, 11,530 after the third
+     - 2,552,920 with macros, 57% after global-route repair
+
 Records
 -------
 
@@ -53,3 +83,6 @@ Records
    run0
    run1
    run2
+   run3
+   run4
+   run5

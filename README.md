@@ -5,43 +5,55 @@ It takes the raw 10.3125 Gb/s line from the SerDes gearbox, finds the 66-bit blo
 Every block leaves 106 cycles after it arrives, corrected or not.
 Configuration arrives in band, in frames addressed to the management LLID.
 
-![dsrx after detailed placement](runs/layout_place.png)
+![dsrx, final database](runs/layout_final.png)
 
-The picture shows run `run2` after detailed placement: the codeword buffer's nine two-port SRAMs along the south edge (five against the edge, four in an inner row with the canyon of their capture and correction flops between), the two bitmap SRAMs on the north edge from the north-east corner, and about 125,000 standard cells with repair and tie cells. Pins are in red.
+The picture shows the final database of run `run5`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 123,000 standard cells with repair and tie cells. Pins are in red.
 
 **Status: not signed off.**
-The RTL, the testbench and the flow through placement exist at full size.
-Clock tree synthesis, routing, GDS and the full sign-off run are not done yet, so every layout, timing and deck check is open (see `signoff/pending`).
-Placed timing misses the core clock by 0.585 ns in the frame units' read-answer path. The RTL has been changed since (`runs/run2.rst`), but no placement has confirmed the fix yet.
+The RTL, the testbench and the flow from synthesis to the final database and GDS exist at full size, and the RTL is frozen (below).
+`run5` is the first run through every stage, to a routed database with no router or antenna violation and its GDS; the whole sign-off run on it is recorded in `runs/run5.rst` as far as it had got at this landing, and every check that is not met, or had not reported, stands in `signoff/pending`.
+It misses the core clock by 1.628 ns at the slow corner and the transition limit on 331 pins, and 23 clock-tree buffers drive more than eight loads; these are the work of the timing ECO.
 The B stepping ECO is not started.
 
-Known weaknesses, each written down where it belongs:
+### RTL freeze
+
+The RTL is frozen at commit `dcd3367` (the last change to `rtl/` and `design.json`), declared here in the commit that adds this section.
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline at freeze, from `run5` (`make check-floorplan`, which measures the utilization of standard cells and macros over the core at the floorplan): die 2,687.52 x 1,689.66 um, core 2,667.36 x 1,666.98 um (1.600:1, long side west to east), 47.92% utilization at the floorplan, 54% after placement repair and 58% after the clock tree (`report_design_area`).
+
+### Known weaknesses
+
+Each is written down where it belongs:
 
 - The design is about three times the planned 34,000 cells (`doc/plan.rst`, Size), and close to the sign-off's size bar.
 - P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (`doc/plan.rst`, Pipeline and latency).
-- The scan chains hold up to 596 of their 600 flops, and the RTL since `run2` adds 12, so about 50 more flops need another chain and two more scan ports.
+- The scan chains hold up to 596 of their 600 flops, so about 50 more flops need another chain and two more scan ports.
 - Two mutants survive (the syndrome unit's span counter bit 0 and the FCS unit's end flag); by reasoning, neither can show at the ports, but that is not proved.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
-- The placed design of `run2` overflows global routing on Metal2 and Metal4 (`runs/run2.rst`), so routing needs work on the layer adjustments or the placement before it can start.
+- Hold repair after the clock tree puts delay cells on register outputs that also feed setup-critical paths: in `run5` a 0.68 ns delay cell on `u_chien/pack_word[2]` makes the search unit's clock-gate enable fail setup by 0.733 ns after the tree, where setup repair alone had reached -0.190 ns (`runs/run5.rst`).
+- The SRAM branch leads the register tree by about 1.24 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.485 ns) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+- Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
 - CI runs the timing-driven global placement of the full design, about 40 minutes of its time.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | not met: worst slack -0.585 ns, total -6.49 ns after detailed placement (ideal clocks, estimated wires), all in the frame units' output path | `run2` |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | not met: sign-off on the final database -1.628 ns worst over 213 endpoints (placed: -0.029 ns with ideal clocks; after the tree -0.733 ns) | `run5`, whole sign-off run |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
 | pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all twelve runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | not measured (no clock tree yet) | |
-| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc` | |
-| max transition | 1.2 ns (A), 0.8 ns (B) | 10 misses of up to 1.98 ns after detailed placement (scan-enable tree), not measured after routing | `run2` |
-| modes | functional and scan shift | both SDCs written and judged by the early sign-off, 9,535 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain (run1) | `run2`, `run1` |
-| outline | 1.6:1, long side west-east, 48% utilization | 2,667.4 x 1,667.0 um core, 1.600:1, 47.90% | floorplan of `run2` |
-| routing layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow | |
-| static IR drop | 3% per rail | not measured | |
-| size | about 34,000 cells planned | 102,818 cells, 94,827 logic cells (sign-off bar 102,000) | `run2` synthesis |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold -0.009 ns at the fast corner on two scan inputs, in both modes | `run5`, whole sign-off run |
+| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.239 ns and 0.485 ns; SRAM input hold +0.061 ns (slow) and +0.053 ns (fast) | `run5` |
+| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree | |
+| max transition | 1.2 ns (A), 0.8 ns (B) | not met: 331 pins over at the slow corner, up to 1.965 ns | `run5`, whole sign-off run |
+| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,547 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain of the final netlist | `run5` |
+| outline | 1.6:1, long side west-east, 48% utilization | 2,667.36 x 1,666.98 um core, 1.600:1, 47.92% | floorplan of `run5` |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing with no router violation and no antenna violation, 8.14 m of wire on Metal2 to Metal5; sign-off routing and LVS pass, DRC still running at this landing | `run5` |
+| static IR drop | 3% per rail | 0.08% on VDD at 150 mW of workload power, fed over all TopMetal1 block pins | `run5`, whole sign-off run |
+| size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers | synthesis of `run5` (sign-off size check) |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
+| gate-level simulation | bench on the synthesised and final netlists | synthesised netlist: all twelve runs pass from three random starts and all ones | sign-off gatesim on `run3`'s netlist |
 
 ## Documents
 
@@ -61,12 +73,21 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make unit` | unit testbenches of every RTL unit |
 | `make ci-function` | `signoff run signoff/dsrx.toml --only lock,design,bench,coverage,mutants` |
 | `make synth` | ORFS synthesis, and the cell count by unit |
-| `make gpl`, `make place` | floorplan, macros, pins, taps, scan flops, power grid, global placement, repair and detailed placement |
+| `make gpl`, `make place` | floorplan, macros, pins, taps, scan flops, power grid, global placement with scan stitching, repair and detailed placement |
+| `make congestion` | global-route estimate of the placed design with the routing settings |
+| `make cts` | clock trees with group balancing and the early SRAM branch, setup and hold repair |
+| `make route` | global routing (stops on overflow), repair, antenna repair, detailed routing |
+| `make final` | fill, the final database, netlist, DEF, SPEF and the GDS |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
+| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
 | `make early` | `signoff run signoff/dsrx.toml --early` on the placed database |
 | `make picture` | the layout picture in `runs/` |
 | `make xcheck` | Icarus four-state simulation: no control output unknown after either reset |
-| `make scan-shift` | shift simulation through every scan chain of the placed netlist |
+| `make scan-shift` | shift simulation through every scan chain of the placed or final netlist |
+
+`BUILD=build/<run>` chooses the build folder (default `build/flow`) and `THREADS` the thread count (default 8); each stage reruns only when the content of its inputs has changed.
+`scripts/congestion_map.py` draws the congestion map of a global-route report over the macros.
 
 The test command is `bash .ci/run`, which CI runs on every landing.
 It runs the model self-check, the unit tests, the sign-off of sources, bench, coverage and mutants, the flow through global placement, the floorplan check and the early sign-off on the placed database.
