@@ -19,7 +19,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan gpl place congestion check-floorplan early cts route final views signoff FORCE
+.PHONY: synth floorplan gpl place congestion check-floorplan early cts route eco final views signoff FORCE
 .SECONDARY:
 
 # synthesis
@@ -56,7 +56,18 @@ $(BUILD)/09_dpl.hash: $(BUILD)/08_repair.odb
 $(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb
 $(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
-$(BUILD)/13_final.hash: $(BUILD)/12_drt.odb
+$(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
+$(BUILD)/14_final.hash: $(BUILD)/13_eco.odb flow/extract.tcl
+
+# The routed database extracted at both corners for the ECO, in a session of
+# its own (flow/extract_db.tcl says why).
+$(BUILD)/eco/12_drt.hash: $(BUILD)/12_drt.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/12_drt.hash flow/extract.tcl flow/extract_db.tcl flow/setup.tcl
+
+$(BUILD)/eco/12_drt_slow.spef: $(BUILD)/eco/12_drt.hash
+	@mkdir -p $(BUILD)/eco $(BUILD)/logs
+	EXTRACT_DB=$(BUILD)/12_drt.odb EXTRACT_PREFIX=$(BUILD)/eco/12_drt \
+		$(OPENROAD) -log $(BUILD)/logs/12_drt_extract.log flow/extract_db.tcl
 
 # Congestion estimate of the placed design with the routing settings.
 congestion: $(BUILD)/09_dpl.odb
@@ -67,15 +78,16 @@ gpl: $(BUILD)/07_gpl.odb
 place: $(BUILD)/09_dpl.odb
 cts: $(BUILD)/10_cts.odb
 route: $(BUILD)/12_drt.odb
+eco: $(BUILD)/13_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.odb: $(BUILD)/13_final.odb
+$(BUILD)/final.odb: $(BUILD)/14_final.odb
 	cp $< $@
 
 # GDS by the flow's own KLayout merge of the final DEF with the cell and SRAM
 # layouts, run in the flow's results folder so that the LEF paths resolve.
 ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/dsrx/base
-$(BUILD)/final.gds: $(BUILD)/13_final.odb
+$(BUILD)/final.gds: $(BUILD)/14_final.odb
 	cp $(BUILD)/results/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(BUILD)/logs/ihp-sg13g2/dsrx/base $(BUILD)/reports/ihp-sg13g2/dsrx/base
@@ -106,7 +118,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	echo "make signoff: every step passed"
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC.
-views: $(BUILD)/final.gds $(BUILD)/13_final.odb
+views: $(BUILD)/final.gds $(BUILD)/14_final.odb
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
 	cp $(BUILD)/final.gds $(BUILD)/views/dsrx.gds

@@ -58,6 +58,10 @@ if {[llength $chain_cells] > 0} {
     }
 }
 
+proc sta_pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 set core_net [[$block findBTerm clk_core] getNet]
 set core_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {[$core_pin_box xMax] + 30000}]
@@ -102,6 +106,117 @@ if {[[$sram_input getNet] getName] ne [$core_net getName]} {
     puts "10_cts: SRAM branch root moved back from [[$sram_input getNet] getName] to the clock port"
     $sram_input disconnect
     $sram_input connect $core_net
+}
+
+# The kit's fanout limit of 8 binds every clock driver too. The tree builder
+# leaves the root buffer of a gated subtree whose sinks lie within one
+# buffer distance driving all its leaf buffers (run5: 23 roots with 32 loads,
+# and 247.62 ps of clock slew at the typical corner at four register clock
+# pins). Each such driver's loads are split by position into groups of at
+# most eight, each behind a buffer of its own, so that all its loads get the
+# same extra stage; the group balancing below evens out the groups.
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue {}
+    foreach port {clk_core clk_ref} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getType] ne "CORE"} {
+                continue
+            }
+            set name [$master getName]
+            if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || $name eq "sg13g2_slgcp_1"} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Splits a list of {iterm x y} by halves along its longer side until each
+# part holds at most limit loads.
+proc split_by_position {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_position [lrange $sorted $half end] $limit]]
+}
+
+set ::fanout_buffers 0
+proc split_clock_fanout {limit} {
+    foreach net [clock_tree_nets] {
+        while {[llength [clock_loads $net]] > $limit} {
+            set items {}
+            foreach iterm [clock_loads $net] {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend items [list $iterm $x $y]
+            }
+            set groups [split_by_position $items $limit]
+            puts "10_cts: clock net [$net getName] drives [llength $items] loads, split into [llength $groups] groups"
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            foreach group $groups {
+                set pins [lmap item $group {sta_pin_of [lindex $item 0]}]
+                set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]) / $dbu}]
+                set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]) / $dbu}]
+                set name clk_fanout_$::fanout_buffers
+                insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+                    -location [list $x $y] -buffer_name $name -net_name $name
+                incr ::fanout_buffers
+            }
+        }
+    }
+}
+
+proc max_clock_fanout {} {
+    set worst 0
+    set worst_net ""
+    foreach net [clock_tree_nets] {
+        set count [llength [clock_loads $net]]
+        if {$count > $worst} {
+            set worst $count
+            set worst_net [$net getName]
+        }
+    }
+    return [list $worst $worst_net]
 }
 
 # The tree builder balances the clock gates' subtrees against the ungated tree
@@ -163,9 +278,6 @@ proc clock_entry_of {iterm port_net shared} {
     }
 }
 
-proc sta_pin_of {iterm} {
-    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
 
 # Groups of the core clock's registers: name, entry pin, mean arrival
 # (min_max "max": late at the slow corner, "min": early at the fast one) and size.
@@ -214,6 +326,9 @@ proc delay_entry {iterm cell prefix} {
         -buffer_name $name -net_name $name
     incr ::clock_buffers
 }
+
+split_clock_fanout 8
+puts "10_cts: $::fanout_buffers buffers split clock drivers to at most 8 loads"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -299,6 +414,12 @@ while {1} {
     estimate_parasitics -placement
 }
 
+lassign [max_clock_fanout] worst_fanout worst_net
+puts "10_cts: largest clock fanout $worst_fanout ($worst_net)"
+if {$worst_fanout > 8} {
+    error "10_cts: clock net $worst_net drives $worst_fanout loads, over the fanout limit of 8"
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -314,6 +435,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_las
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+
+# In run5 hold repair put a 0.68 ns delay cell on a register output that feeds
+# a scan input and a clock gate's enable, which left -0.733 ns of setup slack:
+# a second setup pass mends what hold repair broke.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_last_gasp
 
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,65 @@ open_stage 10_cts
 source flow/route_layers.tcl
 
 file mkdir $build/reports
+
+# The SRAMs' abstracts carry no antenna values, so a long net into or out of a
+# macro can break the antenna rule in the layout while the router's check
+# passes. Each SRAM input driven by logic gets an antenna diode beside its
+# pin, and each gate that an SRAM output drives gets one beside it. Inputs
+# held by tie cells are left out: the tie's own diffusion drives them.
+proc tie_driven {net} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set block [ord::get_db_block]
+set ::sram_diodes 0
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::diode_master sram_diode_$::sram_diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr ::sram_diodes
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [tie_driven $net]} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set pin_box [$iterm getBBox]
+            set x [$pin_box xMin]
+            # beside the macro edge that holds the pin
+            if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+                set y [expr {[$macro_box yMin] - 5 * $dbu}]
+            } else {
+                set y [expr {[$macro_box yMax] + 5 * $dbu}]
+            }
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "11_grt: $::sram_diodes antenna diodes at SRAM pins and the gates that SRAM outputs drive"
+if {$::sram_diodes == 0} {
+    error "11_grt: no antenna diode placed at the SRAMs"
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
 pin_access
 # The router stops with an error while overflow remains, so that detailed
 # routing starts only from a clean global route. FLOW_ALLOW_OVERFLOW=1 lets a
@@ -32,6 +91,7 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 -skip_last
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 3 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 

@@ -19,9 +19,9 @@ set corner_files [dict create \
 foreach lib [dict get $corner_files $view_corner] {
     read_liberty $lib
 }
-read_db $build/13_final.odb
+read_db $build/14_final.odb
 read_sdc flow/dsrx_func.sdc
-read_spef $build/results/final.spef
+read_spef $build/results/final_${view_corner}.spef
 
 file mkdir $build/views
 # The abstract and the netlist are the same at both corners.
@@ -29,6 +29,7 @@ if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/dsrx.lef
     write_verilog $build/views/dsrx.v
     write_sdc -no_timestamp $build/views/dsrx.sdc
-    file copy -force $build/results/final.spef $build/views/dsrx.spef
+    file copy -force $build/results/final_nominal.spef $build/views/dsrx.spef
 }
 write_timing_model -library_name dsrx_$view_corner $build/views/dsrx_$view_corner.lib
+file copy -force $build/results/final_${view_corner}.spef $build/views/dsrx_${view_corner}.spef

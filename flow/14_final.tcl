@@ -1,23 +1,24 @@
 # Fill, the final database, its netlist and DEF, extraction and the routed timing report
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_stage 12_drt
+source flow/extract.tcl
+open_stage 13_eco
 
 # Fill cells only: the kit's decap cells break rule M1.b beside routed Metal1.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $build/13_final.odb
+write_db $build/14_final.odb
 write_def $build/results/final.def
 write_verilog $build/results/final.v
 write_sdc -no_timestamp $build/results/final.sdc
 
-# Extraction with the kit's rules, and the routed timing at both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/results/final.spef
-read_spef $build/results/final.spef
+# Extraction with the kit's rules, nominal for the hand-off views and scaled
+# to the slow and fast extraction corners for the routed timing reports.
+set_propagated_clock [all_clocks]
+extract_corners $build/results/final
+file copy -force $build/results/final_nominal.spef $build/results/final.spef
 
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/final_setup.txt
