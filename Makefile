@@ -53,10 +53,10 @@ $(BUILD)/06_pdn.hash: $(BUILD)/05_scan.odb
 $(BUILD)/07_gpl.hash: $(BUILD)/06_pdn.odb flow/scan_chains.tcl
 $(BUILD)/08_repair.hash: $(BUILD)/07_gpl.odb
 $(BUILD)/09_dpl.hash: $(BUILD)/08_repair.odb
-$(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb
-$(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl
+$(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb flow/repair.tcl
+$(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl flow/repair.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
-$(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
+$(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/repair.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
 $(BUILD)/14_final.hash: $(BUILD)/13_eco.odb flow/extract.tcl
 
 # The routed database extracted at both corners for the ECO, in a session of

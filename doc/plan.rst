@@ -339,6 +339,7 @@ The chains are ordered by location, and a synchroniser's first stage is always f
 ``scan_en`` drives a tree of buffers with eight loads each.
 
 The clock trees are built after placement with leaves of at most eight sinks, the kit's fanout limit.
+The tree builder still leaves the root buffer of a compact gated subtree driving all its leaf buffers (32 of them in ``run5``), so the flow then splits every clock driver with more than eight loads by position into groups of at most eight, each behind a buffer of its own.
 The tree builder gives each clock gate's subtree and the ungated registers a tree of their own and balances them only coarsely, so the flow then measures the mean late arrival of each of these groups at the slow corner and delays each group at its entry (the gate's clock pin, or the top of an ungated branch) by buffers until it is within one buffer of the latest group.
 The SRAM clock pins have a branch of their own from the clock port, which leads the register tree (see Margins).
 Once the tree is built the constraints are read again, so that the port budgets count from the registers' mean clock arrival.
@@ -369,6 +370,13 @@ Signals use Metal1 to Metal5: the router takes Metal2 to Metal5, and Metal1 is u
 The grid is Metal1 rails, Metal5 horizontal straps (1.8 um every 37.8 um) and TopMetal1 vertical straps (3.0 um every 50.4 um), with the block's power pins on TopMetal1.
 A macro grid of Metal5 straps every 20 um crosses each SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 TopMetal2 stays free for the chip.
+
+The SRAM abstracts carry no antenna data, so the router's antenna check cannot see a long net into or out of a macro.
+Every SRAM input driven by logic therefore gets an antenna diode beside its pin, and so does every gate that an SRAM output drives.
+
+After detailed routing the wires are extracted with the kit's rules and scaled by 1.12 and 0.88 to the slow and fast extraction corners.
+A scripted ECO then repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
+The repairs ahead of routing see estimated wires only, and in ``run5`` the routed design broke the transition limit at 148 pins that they had not seen.
 
 Margins
 -------

@@ -4,59 +4,8 @@ open_stage 09_dpl
 
 set block [ord::get_db_block]
 
-# Setup repair on the ideal clock can leave a chain of rebuffer cells on a side
-# path: in run3 48 in a row on a counter's feedback in the search, which failed
-# by 1.56 ns once the tree was built. Chains of four or more come out before the
-# tree, and the repairs below rebuild what the timing needs.
-proc rebuffer_chains {min_length} {
-    set next [dict create]
-    set pointed [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match *rebuffer* [$inst getName]]} {
-            continue
-        }
-        set out [[$inst findITerm X] getNet]
-        set loads {}
-        foreach iterm [$out getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [$iterm getInst]
-            }
-        }
-        dict set next [$inst getName] ""
-        if {[llength $loads] == 1 && [llength [$out getBTerms]] == 0 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
-            dict set next [$inst getName] [[lindex $loads 0] getName]
-            dict set pointed [[lindex $loads 0] getName] 1
-        }
-    }
-    set chains {}
-    dict for {name following} $next {
-        if {[dict exists $pointed $name]} {
-            continue
-        }
-        set chain [list $name]
-        while {[dict get $next [lindex $chain end]] ne ""} {
-            lappend chain [dict get $next [lindex $chain end]]
-        }
-        if {[llength $chain] >= $min_length} {
-            lappend chains $chain
-        }
-    }
-    return $chains
-}
-set chains [rebuffer_chains 4]
-set chain_cells [concat {*}$chains]
-puts "10_cts: [llength $chains] rebuffer chains of four or more, [llength $chain_cells] cells"
-# remove_buffers with an empty list, or with one list of cells, strips every
-# buffer of the design (21,655 of them in a trial), so it takes the names as
-# separate arguments, and the count of instances must fall by exactly the chains.
-if {[llength $chain_cells] > 0} {
-    set before [llength [$block getInsts]]
-    remove_buffers {*}$chain_cells
-    set removed [expr {$before - [llength [$block getInsts]]}]
-    if {$removed != [llength $chain_cells]} {
-        error "10_cts: remove_buffers took $removed instances for [llength $chain_cells] chain cells"
-    }
-}
+source flow/repair.tcl
+remove_rebuffer_chains 10_cts
 
 proc sta_pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -429,17 +378,23 @@ read_sdc flow/dsrx_func.sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+remove_rebuffer_chains 10_cts
+report_worst_slack -max -digits 3
 
 # Hold repair with scan_en free, so that the shift paths between neighbouring
 # scan flops are repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports scan_en]
 
 # In run5 hold repair put a 0.68 ns delay cell on a register output that feeds
 # a scan input and a clock gate's enable, which left -0.733 ns of setup slack:
 # a second setup pass mends what hold repair broke.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_last_gasp
+remove_rebuffer_chains 10_cts
+report_worst_slack -max -digits 3
 
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 open_stage 10_cts
 source flow/route_layers.tcl
+source flow/repair.tcl
 
 file mkdir $build/reports
 
@@ -88,10 +89,12 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 -skip_last_gasp
+remove_rebuffer_chains 11_grt
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 3 -skip_last_gasp
+remove_rebuffer_chains 11_grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 

@@ -11,6 +11,7 @@ source flow/setup.tcl
 source flow/extract.tcl
 open_stage 12_drt
 source flow/route_layers.tcl
+source flow/repair.tcl
 set_propagated_clock [all_clocks]
 
 file mkdir $build/eco $build/reports
@@ -47,10 +48,12 @@ global_route -start_incremental
 # read the wires a little longer than these scaled ones.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+remove_rebuffer_chains 13_eco
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp
+remove_rebuffer_chains 13_eco
 report_stage "repaired, before legalisation"
 
 # Lock the routed cells that kept their master, legalise the rest among them.
