@@ -384,10 +384,11 @@ report_worst_slack -max -digits 3
 # Hold repair with scan_en free, so that the shift paths between neighbouring
 # scan flops are repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
+isolate_scan_inputs 10_cts 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-set_case_analysis 0 [get_ports scan_en]
 
 # In run5 hold repair put a 0.68 ns delay cell on a register output that feeds
 # a scan input and a clock gate's enable, which left -0.733 ns of setup slack:

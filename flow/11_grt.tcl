@@ -91,6 +91,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 -skip_last_gasp
 remove_rebuffer_chains 11_grt
 unset_case_analysis [get_ports scan_en]
+isolate_scan_inputs 11_grt 0.03
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 3 -skip_last_gasp

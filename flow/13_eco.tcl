@@ -50,6 +50,7 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
 remove_rebuffer_chains 13_eco
 unset_case_analysis [get_ports scan_en]
+isolate_scan_inputs 13_eco 0.03
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp

@@ -57,3 +57,45 @@ proc remove_rebuffer_chains {stage} {
         error "$stage: remove_buffers took $removed instances for [llength $chain_cells] chain cells"
     }
 }
+
+# Scan inputs with a hold miss get a buffer of their own when the net that
+# feeds them also has functional loads. Hold repair puts its delay cells on
+# the driver's net otherwise, and in run5 and run6 a 0.68 ns delay cell on
+# u_chien/pack_word[2], placed for the scan input of the next flop in the
+# chain, also delayed a setup-critical path by as much. Called with scan_en
+# free.
+proc isolate_scan_inputs {stage margin} {
+    set block [ord::get_db_block]
+    set isolated 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set scan_input [$inst findITerm SCD]
+        set net [$scan_input getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads < 2} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/SCD]
+        if {[get_property $pin slack_min] >= $margin} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set name scan_hold_$isolated
+        insert_buffer -net [$net getName] -load_pins $pin -buffer_cell sg13g2_buf_1 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name $name
+        incr isolated
+    }
+    puts "$stage: $isolated scan inputs with a hold miss isolated from functional loads"
+}
