@@ -44,6 +44,105 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# SRAM clock leaves
+#
+# The tree builder gave the SRAM branch four leaf buffers for the twenty SRAM
+# clock pins, each net running up to 1 mm along the macro rows, and the pins
+# saw up to 0.44 ns of transition at run6's global route against the 0.38 ns
+# that the fast corner's Liberty allows. Each SRAM's pins on a leaf net move
+# to a buffer of their own beside them, driven from the leaf buffer's input,
+# so the branch keeps its depth, and the old leaf buffer goes.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_loads [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach pin_name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend leaf_loads [[$iterm getNet] getName] $iterm
+    }
+}
+set sram_leaves 0
+dict for {net_name sram_pins} $leaf_loads {
+    set net [$block findNet $net_name]
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        error "13_eco: SRAM clock net $net_name is driven by [$leaf getName], not a buffer"
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set by_sram [dict create]
+    foreach iterm $sram_pins {
+        dict lappend by_sram [[$iterm getInst] getName] $iterm
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $iterm
+        }
+    }
+    dict for {sram_name pins} $by_sram {
+        set macro_box [[$block findInst $sram_name] getBBox]
+        set pin_box [[lindex $pins 0] getBBox]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] - 8 * $dbu}]
+        } else {
+            set y [expr {[$macro_box yMax] + 8 * $dbu}]
+        }
+        set name clk_sram_leaf_$sram_leaves
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation [$pin_box xMin] $y
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block $name]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        incr sram_leaves
+    }
+    # Each diode follows the nearest SRAM clock pin.
+    foreach diode $diodes {
+        lassign [[$diode getInst] getLocation] dx dy
+        set best ""
+        set best_distance 1e18
+        foreach iterm $sram_pins {
+            set box [$iterm getBBox]
+            set distance [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [$iterm getNet]
+            }
+        }
+        $diode disconnect
+        $diode connect $best
+    }
+    if {[$net getITermCount] != 1} {
+        error "13_eco: SRAM clock net $net_name keeps [expr {[$net getITermCount] - 1}] loads"
+    }
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr parent_loads
+        }
+    }
+    if {$parent_loads > 8} {
+        error "13_eco: SRAM clock net [$parent getName] now drives $parent_loads loads"
+    }
+}
+puts "13_eco: $sram_leaves SRAM clock leaf buffers beside the macros"
+global_connect
+
 # Transition and load with 15% margin, since the sign-off's slow corner may
 # read the wires a little longer than these scaled ones.
 repair_design -slew_margin 15 -cap_margin 15
