@@ -26,7 +26,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 synth: $(NETLIST)
 
 $(BUILD)/synth.hash: FORCE
-	@scripts/stamp.sh $@ $(RTL_FILES) flow/config.mk flow/dsrx_func.sdc
+	@scripts/stamp.sh $@ $(RTL_FILES) flow/config.mk flow/synth_registers.tcl flow/dsrx_func.sdc
 
 $(NETLIST): $(BUILD)/synth.hash
 	$(ORFS) clean_synth

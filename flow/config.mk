@@ -33,6 +33,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_registers.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7272
 export NUM_CORES = 8
