@@ -67,13 +67,13 @@ Hold is not judged before the clock tree.
 
    * - ``run5``
      - frozen RTL, floorplan of ``run4``, scan chains in bands
-     - detailed routing (running at the time of this record)
-     - -0.029 placed, -0.733 after the tree, -0.499 after global-route repair
-     - -0.029 placed, -54.4 after the tree, -2.887 after global-route repair
-     - +0.043 after the tree (fast); -0.159 on a scan input with scan_en free after global-route repair
+     - final database, GDS and a whole sign-off run
+     - -0.029 placed, -0.733 after the tree, -0.499 after global-route repair, -1.024 final (flow), -1.628 (sign-off)
+     - -0.029 placed, -54.4 after the tree, -2.887 after global-route repair, -72.4 (sign-off)
+     - +0.043 after the tree (fast); -0.009 at sign-off (fast, two scan inputs)
      - 10 estimate after placement, 0 at global route
-     - 41,055 after the first detailed-routing round, 11,530 after the third
-     - 2,552,920 with macros, 57% after global-route repair
+     - 0 router violations after eight rounds; sign-off DRC not reported
+     - 2,553,306 with macros, 57% final
 
 Records
 -------

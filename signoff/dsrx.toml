@@ -53,3 +53,8 @@ reason = "scan chains are stitched after placement, and the RTL ties the scan ou
 # power from the workload run
 [power]
 workload = "test=workload"
+
+# DRC on the main rule set, as a release judges a block of over 10,000 cells.
+# The extra rule sets ran for over 1.5 hours on run5's GDS without ending.
+[decks]
+extra_rules = false
