@@ -19,10 +19,6 @@ if {![grt::have_routes]} {
     error "13_eco: the routed database holds no global route, which the incremental route needs"
 }
 
-# Changed nets get their parasitics from the global route; the others keep
-# the extracted ones, which flow/extract_db.tcl wrote in a session of its own.
-estimate_parasitics -global_routing
-read_corners $build/eco/12_drt
 
 proc report_stage {label} {
     puts "13_eco: $label"
@@ -31,10 +27,6 @@ proc report_stage {label} {
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout
 }
-report_stage "routed, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt
-report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/eco_setup_before.txt
-
 # Cells as routed: after the repairs, only new and resized cells move, and
 # only the nets on their pins and on moved cells are routed again.
 set block [ord::get_db_block]
@@ -98,7 +90,7 @@ dict for {net_name sram_pins} $leaf_loads {
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation [$pin_box xMin] $y
         $buffer setPlacementStatus PLACED
-        set leaf_net [odb::dbNet_create $block $name]
+        set leaf_net [odb::dbNet_create $block ${name}_net]
         $leaf_net setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $leaf_net
@@ -142,6 +134,18 @@ dict for {net_name sram_pins} $leaf_loads {
 }
 puts "13_eco: $sram_leaves SRAM clock leaf buffers beside the macros"
 global_connect
+
+# Extracted parasitics only, written by flow/extract_db.tcl in a session of
+# its own. On a routed design the repairs take these as they stand and give
+# changed nets global-route estimates. No estimate_parasitics here: with
+# -placement, repair re-estimated every net from placement and saw about a
+# tenth of the extracted misses (run6), and with -global_routing after the
+# SRAM clock change it stopped with EST-0104.
+read_corners $build/eco/12_drt
+report_stage "routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt
+report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/eco_setup_before.txt
+
 
 # Transition and load with 15% margin, since the sign-off's slow corner may
 # read the wires a little longer than these scaled ones.
