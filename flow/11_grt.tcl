@@ -89,15 +89,22 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 -skip_last_gasp
-remove_rebuffer_chains 11_grt
 unset_case_analysis [get_ports scan_en]
 isolate_scan_inputs 11_grt 0.03
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 3 -skip_last_gasp
-remove_rebuffer_chains 11_grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+
+# Rebuffer chains come out after the incremental route has ended, since
+# removing them inside it crashed the router (run7, GlobalRouter::removeNet);
+# the whole design is then routed again.
+if {[llength [rebuffer_chains 4]] > 0} {
+    remove_rebuffer_chains 11_grt
+    detailed_placement
+    global_route {*}$grt_args
+}
 
 # Antenna diodes where a net's ratio is within 30% of the limit.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -151,13 +151,13 @@ report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -field
 # read the wires a little longer than these scaled ones.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
-remove_rebuffer_chains 13_eco
+report_rebuffer_chains 13_eco
 unset_case_analysis [get_ports scan_en]
 isolate_scan_inputs 13_eco 0.03
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp
-remove_rebuffer_chains 13_eco
+report_rebuffer_chains 13_eco
 report_stage "repaired, before legalisation"
 
 # Lock the routed cells that kept their master, legalise the rest among them.

@@ -42,6 +42,16 @@ proc rebuffer_chains {min_length} {
 # remove_buffers with an empty list, or with one list of cells, strips every
 # buffer of the design (21,655 of them in a trial), so it takes the names as
 # separate arguments, and the count of instances must fall by exactly the chains.
+# Inside an incremental global route the chains can only be reported:
+# removing them there crashed the router (run7, GlobalRouter::removeNet).
+proc report_rebuffer_chains {stage} {
+    set chains [rebuffer_chains 4]
+    puts "$stage: [llength $chains] rebuffer chains of four or more, [llength [concat {*}$chains]] cells, left in place"
+    foreach chain $chains {
+        puts "$stage: chain [lindex $chain 0] to [lindex $chain end], [llength $chain] cells"
+    }
+}
+
 proc remove_rebuffer_chains {stage} {
     set block [ord::get_db_block]
     set chains [rebuffer_chains 4]
