@@ -135,12 +135,13 @@ dict for {net_name sram_pins} $leaf_loads {
 puts "13_eco: $sram_leaves SRAM clock leaf buffers beside the macros"
 global_connect
 
-# Extracted parasitics only, written by flow/extract_db.tcl in a session of
-# its own. On a routed design the repairs take these as they stand and give
-# changed nets global-route estimates. No estimate_parasitics here: with
-# -placement, repair re-estimated every net from placement and saw about a
-# tenth of the extracted misses (run6), and with -global_routing after the
-# SRAM clock change it stopped with EST-0104.
+# Changed nets get their parasitics from the placement, and the others keep
+# the extracted ones, which flow/extract_db.tcl wrote in a session of its own.
+# Both are read after the SRAM clock nets change (EST-0104 otherwise). With
+# global-route estimates repair stopped on a new net with GRT-0183, and with
+# the extraction alone it ended worse after routing (run6b, -1.256 ns against
+# -0.871 ns).
+estimate_parasitics -placement
 read_corners $build/eco/12_drt
 report_stage "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt

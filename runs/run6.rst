@@ -71,3 +71,37 @@ The stage ended at -0.141 ns worst and -1.365 ns total setup slack, +0.024 ns ho
 
 The remaining transition misses at this stage were on the ``scan_en`` tree, where antenna repair had added diodes after the electrical repair (up to 1.66 ns), and at SRAM clock pins: the tree had four leaf buffers for the twenty SRAM clock pins, each net running up to 1 mm along the macro rows, which gave 0.44 ns against the 0.38 ns of the fast corner's Liberty.
 The ECO stage now gives each SRAM a clock leaf buffer of its own beside its pins, driven from the old leaf's input so that the branch keeps its depth.
+
+Detailed routing
+----------------
+
+``flow/12_drt.tcl`` cleared the router's violations (41,774 after the first round, 13,754 after the second, 0 at the end) and left one antenna miss after its three repair rounds (``g_solver[0].u_bm/net8744``, cumulative ratio 242 on Metal4 against 200), which the ECO's route later cleared.
+Wire 8.16 m, 854,262 vias, -0.141 ns setup and +0.024 ns hold on global-route parasitics.
+
+Routed ECO
+----------
+
+Extracted and scaled to the slow extraction corner (x 1.12), the routed design read -1.746 ns worst and -87.659 ns total setup slack, -0.017 ns hold at the fast corner (x 0.88), 283 pins over the transition limit (up to 2.11 ns) and an SRAM output over its 64 fF.
+That is close to ``run5``'s sign-off figure (-1.628 ns), where the global-route estimate had read -0.141 ns.
+
+The stage was run three times on this database, by hand, since the stamp of the synthesis had changed in the meantime (a ``make`` would have synthesised again).
+
+* The first stopped with EST-0104 (inconsistent parasitics state) in ``repair_design``: the parasitics had been estimated and the extraction read before the SRAM clock leaves were rebuilt.
+* The second estimated the changed nets from the global route and stopped in ``repair_design`` with GRT-0183 (heap underflow during 3D maze routing) on a net that repair had just made.
+* The third estimated them from the placement and ran through: 140 buffers and 108 resized cells for 258 slew, 8 fanout and 17 load misses, then setup to -0.156 ns and 20 hold buffers, with 409 cells new, resized or moved and 759 nets routed again (7,071 markers to 0 in five rounds, 10 antenna misses repaired in one more round).
+
+The final stage's extraction then read -0.871 ns and -19.937 ns, +0.010 ns hold, and 55 transition misses (up to 2.07 ns), against -1.746 ns and 283 misses before the ECO.
+The long wires of the worst path were left as they were:
+
+::
+
+   u_cwbuf/g_slice[8].u_slice/read_data[14]$_DFF_P_/Q   0.137 pF   slew 0.871   4.573
+   ...
+   u_cwbuf/_1306_/Y (sg13g2_xnor2_1)                    0.162 pF   slew 2.065  10.643
+   u_cwbuf/buf_blk0[23]$_DFF_P_/D                                             10.717
+   slack (VIOLATED)                                                           -0.871
+
+A fourth run on a copy of the routed database (``build/run6b``) read the extraction alone, with no estimate, so that the repairs took the extracted wires as they stood and gave only changed nets global-route estimates.
+Repair then ended at -0.693 ns before legalisation (against -0.156 ns with the placement estimate, so it saw more of the extracted misses), but after routing the final extraction read -1.256 ns, -28.470 ns in all, and 154 transition misses.
+The flow keeps the placement estimate of the third run, which made the final database of this run.
+Neither variant buffers the long routed wires that the extraction shows, so the next step is an ECO that buffers each net over the transition limit at its loads by position, from the extracted figures, rather than through the resizer's estimate.
