@@ -97,14 +97,10 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 3 -skip_last
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 
-# Rebuffer chains come out after the incremental route has ended, since
-# removing them inside it crashed the router (run7, GlobalRouter::removeNet);
-# the whole design is then routed again.
-if {[llength [rebuffer_chains 4]] > 0} {
-    remove_rebuffer_chains 11_grt
-    detailed_placement
-    global_route {*}$grt_args
-}
+# Rebuffer chains are only reported once the design is routed globally:
+# removing them crashed the router, inside the incremental route and after
+# it (run7, GlobalRouter::removeNet).
+report_rebuffer_chains 11_grt
 
 # Antenna diodes where a net's ratio is within 30% of the limit.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -42,8 +42,8 @@ proc rebuffer_chains {min_length} {
 # remove_buffers with an empty list, or with one list of cells, strips every
 # buffer of the design (21,655 of them in a trial), so it takes the names as
 # separate arguments, and the count of instances must fall by exactly the chains.
-# Inside an incremental global route the chains can only be reported:
-# removing them there crashed the router (run7, GlobalRouter::removeNet).
+# Once the design is routed globally the chains can only be reported:
+# removing them crashed the router (run7, GlobalRouter::removeNet).
 proc report_rebuffer_chains {stage} {
     set chains [rebuffer_chains 4]
     puts "$stage: [llength $chains] rebuffer chains of four or more, [llength [concat {*}$chains]] cells, left in place"

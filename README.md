@@ -7,12 +7,14 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 ![dsrx, final database](runs/layout_final.png)
 
-The picture shows the final database of run `run5`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 123,000 standard cells with repair and tie cells. Pins are in red.
+The picture shows the final database of run `run6`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 128,000 standard cells with repair, tie and antenna cells. Pins are in red.
 
 **Status: not signed off.**
-The RTL, the testbench and the flow from synthesis to the final database and GDS exist at full size, and the RTL is frozen (below).
-`run5` is the first run through every stage, to a routed database with no router or antenna violation and its GDS; the whole sign-off run on it is recorded in `runs/run5.rst` as far as it had got at this landing, and every check that is not met, or had not reported, stands in `signoff/pending`.
-It misses the core clock by 1.628 ns at the slow corner and the transition limit on 331 pins, and 23 clock-tree buffers drive more than eight loads; these are the work of the timing ECO.
+The RTL, the testbench and the flow from synthesis through a routed ECO to the final database and GDS exist at full size, and the RTL is frozen (below).
+`run6` is the latest run through every stage, and the whole sign-off run on it is recorded in `runs/run6.rst`; every check that it does not meet stands in `signoff/pending`.
+It misses the core clock by 0.861 ns at the slow corner over 86 endpoints, the transition limit on 50 pins and the SRAM output load on 6, and 4 register clock pins see more than 150 ps of clock slew at the typical corner.
+Hold, the clock fanout limit, crossings, equivalence, gate-level simulation, power and IR drop pass.
+`run7` adds a synthesis hook that keeps the RTL's registers so that the sign-off's RTL comparison can pair them; it was still running at this landing.
 The B stepping ECO is not started.
 
 ### RTL freeze
@@ -27,33 +29,38 @@ Each is written down where it belongs:
 
 - The design is about three times the planned 34,000 cells (`doc/plan.rst`, Size), and close to the sign-off's size bar.
 - P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (`doc/plan.rst`, Pipeline and latency).
-- The scan chains hold up to 596 of their 600 flops, so about 50 more flops need another chain and two more scan ports.
+- The scan chains hold up to 596 of their 600 flops (about 599 with the synthesis hook of `run7`, which keeps 37 more flops), so a few more flops need another chain and two more scan ports.
 - Two mutants survive (the syndrome unit's span counter bit 0 and the FCS unit's end flag); by reasoning, neither can show at the ports, but that is not proved.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
-- Hold repair after the clock tree puts delay cells on register outputs that also feed setup-critical paths: in `run5` a 0.68 ns delay cell on `u_chien/pack_word[2]` makes the search unit's clock-gate enable fail setup by 0.733 ns after the tree, where setup repair alone had reached -0.190 ns (`runs/run5.rst`).
-- The SRAM branch leads the register tree by about 1.24 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.485 ns) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+- The routed ECO leaves long routed wires unbuffered: the resizer judges the nets it changes by an estimate, and neither the placement nor the global-route estimate buffers the codeword buffer's output-block wires that the extraction shows (`runs/run6.rst`, Routed ECO).
+- The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers, and those nets span up to 760 um (`u_cwbuf/read_pointer[0]` on `clknet_6_0__leaf_clk_core_regs` in `run6`), which gives their clock pins up to 277 ps of slew at the typical corner.
+- Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place.
+- The SRAM branch leads the register tree by about 1.23 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.476 ns in `run6`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI runs the timing-driven global placement of the full design, about 40 minutes of its time.
+- CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
+- The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run on `run6`.
+- `run6`'s routed ECO and final stage were run by hand from the committed scripts of the time, since a `make` would have synthesised again after the synthesis hook changed its stamp.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | not met: sign-off on the final database -1.628 ns worst over 213 endpoints (placed: -0.029 ns with ideal clocks; after the tree -0.733 ns) | `run5`, whole sign-off run |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | not met: sign-off on the final database -0.861 ns worst over 86 of 19,802 endpoints, -19.08 ns in all (placed -0.029 ns with ideal clocks, after the tree -0.069 ns, after global-route repair -0.141 ns, extracted before the ECO -1.746 ns) | `run6`, whole sign-off run |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
 | pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all twelve runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold -0.009 ns at the fast corner on two scan inputs, in both modes | `run5`, whole sign-off run |
-| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.239 ns and 0.485 ns; SRAM input hold +0.061 ns (slow) and +0.053 ns (fast) | `run5` |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner | `run6`, whole sign-off run |
+| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.232 ns and 0.476 ns after the tree; SRAM input hold +0.173 ns (slow) and +0.053 ns (fast) | `run6`, tree stage |
 | input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree | |
-| max transition | 1.2 ns (A), 0.8 ns (B) | not met: 331 pins over at the slow corner, up to 1.965 ns | `run5`, whole sign-off run |
-| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,547 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain of the final netlist | `run5` |
-| outline | 1.6:1, long side west-east, 48% utilization | 2,667.36 x 1,666.98 um core, 1.600:1, 47.92% | floorplan of `run5` |
+| max transition | 1.2 ns (A), 0.8 ns (B) | not met: 50 pins over at the slow corner, up to 2.068 ns, and 6 SRAM outputs over their 64 fF (up to 71.55 fF) | `run6`, whole sign-off run |
+| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; 4 register clock pins at up to 276.71 ps | `run6`, whole sign-off run |
+| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,547 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain of the final netlist | `run6` |
+| outline | 1.6:1, long side west-east, 48% utilization | 2,667.36 x 1,666.98 um core, 1.600:1, 47.92% at the floorplan, 58% final | `run6` |
 | routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing with no router violation and no antenna violation, 8.14 m of wire on Metal2 to Metal5; sign-off routing and LVS pass, DRC still running at this landing | `run5` |
 | static IR drop | 3% per rail | 0.08% on VDD at 150 mW of workload power, fed over all TopMetal1 block pins | `run5`, whole sign-off run |
 | size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers | synthesis of `run5` (sign-off size check) |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
-| gate-level simulation | bench on the synthesised and final netlists | synthesised netlist: all twelve runs pass from three random starts and all ones | sign-off gatesim on `run3`'s netlist |
+| gate-level simulation | bench on the synthesised and final netlists | both netlists: all twelve runs pass from three random starts and all ones | `run6`, whole sign-off run |
 
 ## Documents
 
@@ -76,8 +83,9 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make gpl`, `make place` | floorplan, macros, pins, taps, scan flops, power grid, global placement with scan stitching, repair and detailed placement |
 | `make congestion` | global-route estimate of the placed design with the routing settings |
 | `make cts` | clock trees with group balancing and the early SRAM branch, setup and hold repair |
-| `make route` | global routing (stops on overflow), repair, antenna repair, detailed routing |
-| `make final` | fill, the final database, netlist, DEF, SPEF and the GDS |
+| `make route` | SRAM antenna diodes, global routing (stops on overflow), repair, antenna repair, detailed routing |
+| `make eco` | extraction of the routed database at the slow and fast extraction corners, then transition, load, setup and hold repair on it, with only the changed nets routed again |
+| `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
