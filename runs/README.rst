@@ -75,6 +75,25 @@ Hold is not judged before the clock tree.
      - 0 router violations after eight rounds; sign-off DRC not reported
      - 2,553,306 with macros, 57% final
 
+   * - ``run6``
+     - frozen RTL, placement of ``run5``; clock fanout split, scan-input hold isolation, SRAM antenna diodes, routed ECO
+     - final database, GDS and a whole sign-off run
+     - -0.029 placed, -0.069 after the tree, -0.141 after global-route repair, -1.746 extracted before the ECO, -0.871 final (flow), -0.861 (sign-off)
+     - -0.029 placed, -0.207 after the tree, -1.365 after global-route repair, -87.659 before the ECO, -19.937 final (flow), -19.08 (sign-off)
+     - +0.044 after the tree (fast); met at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC see record
+     - 2,567,429 with macros, 58% final
+   * - ``run7``
+     - frozen RTL with the synthesis hook that keeps the RTL's registers (99,987 cells, 9,584 flops)
+     - running at the time of this record
+     - +0.038 placed, -0.071 after the tree
+     - 0.000 placed, -0.155 after the tree
+     - +0.044 after the tree (fast)
+     - not routed
+     - not routed
+     - 2,391,077 with macros, 55% placed
+
 Records
 -------
 
@@ -86,3 +105,4 @@ Records
    run3
    run4
    run5
+   run6
