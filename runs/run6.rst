@@ -105,3 +105,70 @@ A fourth run on a copy of the routed database (``build/run6b``) read the extract
 Repair then ended at -0.693 ns before legalisation (against -0.156 ns with the placement estimate, so it saw more of the extracted misses), but after routing the final extraction read -1.256 ns, -28.470 ns in all, and 154 transition misses.
 The flow keeps the placement estimate of the third run, which made the final database of this run.
 Neither variant buffers the long routed wires that the extraction shows, so the next step is an ECO that buffers each net over the transition limit at its loads by position, from the extracted figures, rather than through the resizer's estimate.
+
+Final database and GDS
+----------------------
+
+``flow/14_final.tcl`` placed fill cells, wrote the final database and extracted it at both corners; the GDS is the flow's KLayout merge of the final DEF with the cell and SRAM layouts.
+Design area 2,567,429 um2 with the macros, 58% of the core, and 8.16 m of routed wire.
+The ECO's new SRAM clock leaves first had the same name for buffer and net, which stopped the sign-off's netlist reader (gatesim, power and IR); the nets were renamed in the final database, and the stage now names them apart.
+
+.. image:: layout_final.png
+   :width: 900
+
+Sign-off
+--------
+
+``signoff run signoff/dsrx.toml -D build=build/run6 -j 8 --record`` ran every check on the final database and GDS, both modes at the slow, typical and fast corners, in about an hour, and wrote ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF FAIL dsrx (not signed off): 25 passed; failed: clocks; open: rtl, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``run5``
+     - ``run6``
+   * - setup, slow corner, func
+     - -1.628 ns, 213 endpoints
+     - -0.861 ns, 86 endpoints, 19.08 ns in all
+   * - hold, fast corner
+     - -0.009 ns on two scan inputs
+     - met (+0.013 ns)
+   * - transition over 1.2 ns, slow corner
+     - 331 pins, up to 1.965 ns
+     - 50 pins, up to 2.068 ns
+   * - SRAM outputs over 64 fF
+     - 5
+     - 6, up to 71.55 fF
+   * - clock drivers over 8 loads
+     - 23
+     - 0
+   * - clock slew over 150 ps, typical
+     - 4 pins, 247.62 ps
+     - 4 pins, 276.71 ps
+   * - DRC
+     - not reported
+     - 0 markers on the kit's main rules (extra rules and density not run)
+   * - LVS, routing, antenna
+     - pass
+     - pass
+   * - IR drop
+     - 0.08%
+     - 0.088% (VSS, 1.05 mV), 0.063% (VDD), at 151.6 mW
+
+Every other check passes: lock, design, size, bench, coverage, mutants, structure, crossings, equiv, gatesim, placement, grid, macros, parasitics, corners, power, constrained, exceptions, sdc and goals.
+The flow's own final report (-0.871 ns) is within 10 ps of the sign-off's, since both scale the nominal extraction by 1.12 and 0.88.
+The RTL comparison still fails (936 registers), because this netlist was synthesised before the hook that keeps the RTL's registers; ``run7`` carries it.
+The clock-slew pins hang on an upper tree net beside leaf buffers (``clknet_6_0__leaf_clk_core_regs``, driven by a ``sg13g2_buf_16``, with two registers and four leaf buffers over 757 x 299 um).
+
+The project's own checks on the final database pass: the floorplan and scan check (47.92% at the floorplan, 17 chains of at most 596 flops, signals on Metal2 to Metal5, TopMetal2 empty) and the scan shift simulation through all 9,547 flops of the final netlist.
+Both were run by their scripts directly, as the ECO and final stages were.
+
+What failed or went unchecked:
+
+* setup, transition, SRAM output load and clock slew, as above, stand in ``signoff/pending``;
+* the DRC's extra rule sets and the density rules were not run;
+* the routed ECO and the final stage of this run, and its GDS, were run by hand from the scripts of the time, not by ``make``.

@@ -55,11 +55,12 @@ Each is written down where it belongs:
 | clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; 4 register clock pins at up to 276.71 ps | `run6`, whole sign-off run |
 | modes | functional and scan shift | both modes timed by the whole sign-off run; 9,547 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain of the final netlist | `run6` |
 | outline | 1.6:1, long side west-east, 48% utilization | 2,667.36 x 1,666.98 um core, 1.600:1, 47.92% at the floorplan, 58% final | `run6` |
-| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing with no router violation and no antenna violation, 8.14 m of wire on Metal2 to Metal5; sign-off routing and LVS pass, DRC still running at this landing | `run5` |
-| static IR drop | 3% per rail | 0.08% on VDD at 150 mW of workload power, fed over all TopMetal1 block pins | `run5`, whole sign-off run |
-| size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers | synthesis of `run5` (sign-off size check) |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and the routed ECO with no router or antenna violation, 8.16 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run6`, whole sign-off run |
+| static IR drop | 3% per rail | 0.088% on VSS and 0.063% on VDD at 151.6 mW of workload power, fed over all TopMetal1 block pins | `run6`, whole sign-off run |
+| size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers; with the synthesis hook 99,987 cells and 9,584 registers | synthesis of `run6` (sign-off size check) and of `run7` |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
+| RTL comparison | final netlist matches the RTL | not met on `run6` (936 of 9,501 registers differ, synthesised before the synthesis hook); with the hook, 7 of 7 items pass on a placed-free probe of `run7`'s synthesis (the floorplan database) | `run6`, whole sign-off run; probe |
 | gate-level simulation | bench on the synthesised and final netlists | both netlists: all twelve runs pass from three random starts and all ones | `run6`, whole sign-off run |
 
 ## Documents
@@ -87,7 +88,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make eco` | extraction of the routed database at the slow and fast extraction corners, then transition, load, setup and hold repair on it, with only the changed nets routed again |
 | `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
-| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database |
+| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database; DRC runs the kit's main rule set, as at a release |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
 | `make early` | `signoff run signoff/dsrx.toml --early` on the placed database |
 | `make picture` | the layout picture in `runs/` |
