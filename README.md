@@ -40,6 +40,7 @@ Each is written down where it belongs:
 - CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run on `run6`.
 - `run6`'s routed ECO and final stage were run by hand from the committed scripts of the time, since a `make` would have synthesised again after the synthesis hook changed its stamp.
+- `make` has not yet taken a run through the routed ECO and the final stage end to end: `run7`, which does so from the synthesis hook on, had reached the clock tree at this landing.
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ Each is written down where it belongs:
 | size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers; with the synthesis hook 99,987 cells and 9,584 registers | synthesis of `run6` (sign-off size check) and of `run7` |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
-| RTL comparison | final netlist matches the RTL | not met on `run6` (936 of 9,501 registers differ, synthesised before the synthesis hook); with the hook, 7 of 7 items pass on a placed-free probe of `run7`'s synthesis (the floorplan database) | `run6`, whole sign-off run; probe |
+| RTL comparison | final netlist matches the RTL | not met on `run6` (936 of 9,501 registers differ, synthesised before the synthesis hook); with the hook, 7 of 7 items pass on a probe synthesised as `run7` is (its floorplan database, before placement) | `run6`, whole sign-off run; probe |
 | gate-level simulation | bench on the synthesised and final netlists | both netlists: all twelve runs pass from three random starts and all ones | `run6`, whole sign-off run |
 
 ## Documents
