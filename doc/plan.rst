@@ -375,7 +375,7 @@ The SRAM abstracts carry no antenna data, so the router's antenna check cannot s
 Every SRAM input driven by logic therefore gets an antenna diode beside its pin, and so does every gate that an SRAM output drives.
 
 After detailed routing the wires are extracted with the kit's rules and scaled by 1.12 and 0.88 to the slow and fast extraction corners.
-A scripted ECO then repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
+A scripted ECO then gives each SRAM a clock leaf buffer of its own beside its clock pins, repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
 The repairs ahead of routing see estimated wires only, and in ``run5`` the routed design broke the transition limit at 148 pins that they had not seen.
 
 Margins

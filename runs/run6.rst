@@ -167,8 +167,12 @@ The clock-slew pins hang on an upper tree net beside leaf buffers (``clknet_6_0_
 The project's own checks on the final database pass: the floorplan and scan check (47.92% at the floorplan, 17 chains of at most 596 flops, signals on Metal2 to Metal5, TopMetal2 empty) and the scan shift simulation through all 9,547 flops of the final netlist.
 Both were run by their scripts directly, as the ECO and final stages were.
 
+The hand-off views were written by ``flow/views.tcl``, one session a corner with only that corner's Liberty loaded: the abstract LEF, the netlist, the SDC, the SPEF (nominal, slow and fast), Liberty models at the slow and fast corners (``dsrx_slow``, 1.08 V and 125 C, and ``dsrx_fast``, 1.32 V and -40 C, whose first delay tables read 2.000 and 0.789 ns) and the GDS.
+The models were not checked against the flat timing.
+
 What failed or went unchecked:
 
 * setup, transition, SRAM output load and clock slew, as above, stand in ``signoff/pending``;
 * the DRC's extra rule sets and the density rules were not run;
-* the routed ECO and the final stage of this run, and its GDS, were run by hand from the scripts of the time, not by ``make``.
+* the routed ECO and the final stage of this run, its GDS and its views were run by hand from the scripts of the time, not by ``make``;
+* the timing models were not compared with the flat timing.
