@@ -13,8 +13,8 @@ The picture shows the final database of run `run6`: the codeword buffer's nine t
 The RTL, the testbench and the flow from synthesis through a routed ECO to the final database and GDS exist at full size, and the RTL is frozen (below).
 `run6` is the latest run through every stage, and the whole sign-off run on it is recorded in `runs/run6.rst`; every check that it does not meet stands in `signoff/pending`.
 It misses the core clock by 0.861 ns at the slow corner over 86 endpoints, the transition limit on 50 pins and the SRAM output load on 6, and 4 register clock pins see more than 150 ps of clock slew at the typical corner.
-Hold, the clock fanout limit, crossings, equivalence, gate-level simulation, power and IR drop pass.
-`run7` adds a synthesis hook that keeps the RTL's registers so that the sign-off's RTL comparison can pair them; it was still running at this landing.
+Hold, the clock fanout limit, crossings, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules pass.
+The sign-off's RTL comparison fails on it too, since its netlist was synthesised before the synthesis hook that keeps the RTL's registers; `run7` carries the hook and was still running at this landing.
 The B stepping ECO is not started.
 
 ### RTL freeze
