@@ -378,6 +378,14 @@ After detailed routing the wires are extracted with the kit's rules and scaled b
 A scripted ECO then gives each SRAM a clock leaf buffer of its own beside its clock pins, repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
 The repairs ahead of routing see estimated wires only, and in ``run5`` the routed design broke the transition limit at 148 pins that they had not seen.
 
+The resizer judges a net by a Steiner tree of its pins, and nets that cross an SRAM row are routed round it: in ``run6`` a sample of 214 nets over 60 fF read a median of 1.13 times their estimate once extracted, and up to 3.6 times.
+The ECO therefore places some buffers by rule from the extracted figures before the resizer runs:
+
+* every net over the transition or load limit gets a ``sg13g2_buf_8`` beside its driver (a ``sg13g2_buf_4`` just outside the pin edge where an SRAM output drives it, halfway to the loads where a strong buffer drives it already; a small buffer is sized up instead);
+* so does every driver whose edge is slower than 0.4 ns on a path within 0.1 ns of missing setup;
+* every register clock pin whose edge is slower than 0.16 ns at the slow corner gets a ``sg13g2_buf_2`` leaf of its own beside it, fed from the net it was on.
+  The typical corner's limit is 150 ps, and the slow corner's clock-pin edges ran 1.18 to 1.3 times the typical ones in ``run6``.
+
 Margins
 -------
 

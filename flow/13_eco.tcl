@@ -12,6 +12,7 @@ source flow/extract.tcl
 open_stage 12_drt
 source flow/route_layers.tcl
 source flow/repair.tcl
+source flow/eco_fixes.tcl
 set_propagated_clock [all_clocks]
 
 file mkdir $build/eco $build/reports
@@ -144,9 +145,21 @@ global_connect
 estimate_parasitics -placement
 read_corners $build/eco/12_drt
 report_stage "routed, extracted"
+eco_register_clock_leaves 13_eco 0.16
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt
 report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/eco_setup_before.txt
 
+
+# Nets over the transition or load limit on their extracted wires, and slow
+# edges (over 0.4 ns) on paths within 0.1 ns of missing setup, get a buffer by
+# rule beside their driver (flow/eco_fixes.tcl says why the resizer leaves
+# them). The limits are read from the report just written.
+set eco_drivers [eco_limit_drivers $build/reports/eco_drv_before.txt]
+lassign [eco_slow_path_drivers 0.1 0.4] near_ends path_drivers
+puts "13_eco: [dict size $eco_drivers] drivers over a limit, [dict size $path_drivers] slow drivers on $near_ends paths within 0.1 ns"
+set eco_drivers [dict merge $path_drivers $eco_drivers]
+eco_buffer_drivers 13_eco $eco_drivers
+report_stage "routed, extracted, buffered by rule"
 
 # Transition and load with 15% margin, since the sign-off's slow corner may
 # read the wires a little longer than these scaled ones.
