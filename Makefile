@@ -58,6 +58,8 @@ $(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl flow/repair.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
 $(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
 $(BUILD)/14_final.hash: $(BUILD)/13_eco.odb flow/extract.tcl
+$(BUILD)/15_eco.hash: $(BUILD)/14_final.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/eco_round.tcl flow/extract.tcl $(BUILD)/eco/14_final_slow.spef $(BUILD)/eco/14_final.hash
+$(BUILD)/16_final.hash: $(BUILD)/15_eco.odb flow/extract.tcl
 
 # The routed database extracted at both corners for the ECO, in a session of
 # its own (flow/extract_db.tcl says why).
@@ -69,6 +71,15 @@ $(BUILD)/eco/12_drt_slow.spef: $(BUILD)/eco/12_drt.hash
 	EXTRACT_DB=$(BUILD)/12_drt.odb EXTRACT_PREFIX=$(BUILD)/eco/12_drt \
 		$(OPENROAD) -log $(BUILD)/logs/12_drt_extract.log flow/extract_db.tcl
 
+# The first round's final database, extracted for the second round.
+$(BUILD)/eco/14_final.hash: $(BUILD)/14_final.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/14_final.hash flow/extract.tcl flow/extract_db.tcl flow/setup.tcl
+
+$(BUILD)/eco/14_final_slow.spef: $(BUILD)/eco/14_final.hash
+	@mkdir -p $(BUILD)/eco $(BUILD)/logs
+	EXTRACT_DB=$(BUILD)/14_final.odb EXTRACT_PREFIX=$(BUILD)/eco/14_final \
+		$(OPENROAD) -log $(BUILD)/logs/14_final_extract.log flow/extract_db.tcl
+
 # Congestion estimate of the placed design with the routing settings.
 congestion: $(BUILD)/09_dpl.odb
 	$(OPENROAD) -log $(BUILD)/logs/congestion.log flow/congestion.tcl
@@ -78,16 +89,17 @@ gpl: $(BUILD)/07_gpl.odb
 place: $(BUILD)/09_dpl.odb
 cts: $(BUILD)/10_cts.odb
 route: $(BUILD)/12_drt.odb
-eco: $(BUILD)/13_eco.odb
+eco: $(BUILD)/15_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.odb: $(BUILD)/14_final.odb
+# The final database is the second ECO round's, filled.
+$(BUILD)/final.odb: $(BUILD)/16_final.odb
 	cp $< $@
 
 # GDS by the flow's own KLayout merge of the final DEF with the cell and SRAM
 # layouts, run in the flow's results folder so that the LEF paths resolve.
 ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/dsrx/base
-$(BUILD)/final.gds: $(BUILD)/14_final.odb
+$(BUILD)/final.gds: $(BUILD)/16_final.odb
 	cp $(BUILD)/results/final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
 	mkdir -p $(BUILD)/logs/ihp-sg13g2/dsrx/base $(BUILD)/reports/ihp-sg13g2/dsrx/base
@@ -118,7 +130,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	echo "make signoff: every step passed"
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC.
-views: $(BUILD)/final.gds $(BUILD)/14_final.odb
+views: $(BUILD)/final.gds $(BUILD)/final.odb
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
 	cp $(BUILD)/final.gds $(BUILD)/views/dsrx.gds

@@ -19,7 +19,7 @@ set corner_files [dict create \
 foreach lib [dict get $corner_files $view_corner] {
     read_liberty $lib
 }
-read_db $build/14_final.odb
+read_db $build/final.odb
 read_sdc flow/dsrx_func.sdc
 read_spef $build/results/final_${view_corner}.spef
 
