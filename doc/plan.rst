@@ -386,6 +386,9 @@ The ECO therefore places some buffers by rule from the extracted figures before 
 * every register clock pin whose edge is slower than 0.16 ns at the slow corner gets a ``sg13g2_buf_2`` leaf of its own beside it, fed from the net it was on.
   The typical corner's limit is 150 ps, and the slow corner's clock-pin edges ran 1.18 to 1.3 times the typical ones in ``run6``.
 
+The resizer then repairs transition and load with a 15% margin, setup and hold, only the new and resized cells are legalised, and only the nets on changed cells are routed again.
+Those nets are repaired on placement estimates, so the ECO runs twice: the second round takes the fill out of the first round's final database, reads its extraction, and repeats the rules and the repairs; the final stage after it fills and extracts again.
+
 Margins
 -------
 
