@@ -36,7 +36,7 @@ First review
      - serious
      - SRAM input hold is up to 1.06 ns at the slow corner, so a 0.5 ns early SRAM clock branch misses hold.
      - The SRAM clock branch leads the register tree by about 1.0 ns at the slow corner and at least 0.45 ns at the fast corner.
-     - post-CTS hold at the SRAM pins at slow and fast corners in ``runs/run3.rst`` (lead 1.360 / 0.470 ns, hold +0.133 / +0.047 ns after repair), ``runs/run4.rst`` (lead 1.253 / 0.493 ns, hold +0.065 / +0.056 ns) and ``runs/run6.rst`` (lead 1.232 / 0.476 ns, hold +0.173 / +0.053 ns); sign-off hold of ``run6`` met at every corner
+     - post-CTS hold at the SRAM pins at slow and fast corners in ``runs/run3.rst`` (lead 1.360 / 0.470 ns, hold +0.133 / +0.047 ns after repair), ``runs/run4.rst`` (lead 1.253 / 0.493 ns, hold +0.065 / +0.056 ns) ``runs/run6.rst`` (lead 1.232 / 0.476 ns, hold +0.173 / +0.053 ns) and ``runs/run7.rst`` (lead 1.263 / 0.494 ns); sign-off hold of ``run6`` and ``run7`` met at every corner
    * - R5
      - serious
      - Counted from multipliers and XOR terms the units need about 45,000 cells, not 34,000.
@@ -46,12 +46,12 @@ First review
      - serious
      - The solver iteration built plainly is 7.72 ns against 7.27 ns.
      - One merged discrepancy tree, delta as the late operand of matrix-form update multipliers, no mux on the Lambda side.
-     - placed timing at the slow corner in runs/ (no solver path among the failing endpoints of ``run2``, ``run3`` or ``run4``); the five worst setup paths of ``run6``'s sign-off report all end in the codeword buffer's output block
+     - placed timing at the slow corner in runs/ (no solver path among the failing endpoints of ``run2``, ``run3`` or ``run4``); the five worst setup paths of ``run6``'s sign-off report all end in the codeword buffer's output block; in ``run7``'s final database the worst setup path is the solver iteration (``g_solver[1].u_bm/window[260]`` to ``delta[7]``, +0.056 ns in the flow's report), and setup is met at sign-off (+0.059 ns)
    * - R7
      - serious
      - The bitmap macros do not fit in the east half of the north edge, inner-row gaps of 40 um failed global route, and the outline arithmetic gave 46.4%.
      - Bitmaps side by side from the north-east corner, inner-row gaps of 80 um, a fallback that moves an outer-row slice north, outline arithmetic corrected.
-     - floorplan check in CI (passes on ``run2`` to ``run4``), global-route estimates in ``runs/run3.rst`` and ``runs/run4.rst`` (38,935 and 28,709 overflow, most of it over the inner row); with the scan chains in bands, global routing of ``run5`` and ``run6`` ended with no overflow
+     - floorplan check in CI (passes on ``run2`` to ``run4``), global-route estimates in ``runs/run3.rst`` and ``runs/run4.rst`` (38,935 and 28,709 overflow, most of it over the inner row); with the scan chains in bands, global routing of ``run5``, ``run6`` and ``run7`` ended with no overflow
    * - R8
      - serious
      - After reset the bitmap holds unknown bits, so a multicast frame gets an unknown accept flag, and a reset during a write can move the SRAM address inside its hold window.

@@ -7,14 +7,12 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 ![dsrx, final database](runs/layout_final.png)
 
-The picture shows the final database of run `run6`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 128,000 standard cells with repair, tie and antenna cells. Pins are in red.
+The picture shows the final database of run `run7`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 126,000 standard cells with repair, tie and antenna cells. Pins are in red.
 
 **Status: not signed off.**
-The RTL, the testbench and the flow from synthesis through a routed ECO to the final database and GDS exist at full size, and the RTL is frozen (below).
-`run6` is the latest run through every stage, and the whole sign-off run on it is recorded in `runs/run6.rst`; every check that it does not meet stands in `signoff/pending`.
-It misses the core clock by 0.861 ns at the slow corner over 86 endpoints, the transition limit on 50 pins and the SRAM output load on 6, and 4 register clock pins see more than 150 ps of clock slew at the typical corner.
-Hold, the clock fanout limit, crossings, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules pass.
-The sign-off's RTL comparison fails on it too, since its netlist was synthesised before the synthesis hook that keeps the RTL's registers; `run7` carries the hook and was still running at this landing.
+The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
+The whole sign-off run on `run7` (recorded in `runs/run7.rst` and `runs/signoff.csv`) passes 28 checks and fails one item of `clocks`: three registers on port paths (`u_los/valid_words[1]`, `[2]` and `u_align/valid_stage[1]`, which take `rx_valid`) are clocked 0.548 ns after the mean clock arrival of the port registers at the slow corner, against 0.5 ns allowed; it stands in `signoff/pending`.
+Setup (+0.059 ns at the slow corner), hold (+0.029 ns), transition, load and fanout, clock slew (101 ps at the typical corner), crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules pass.
 The B stepping ECO is not started.
 
 ### RTL freeze
@@ -29,40 +27,42 @@ Each is written down where it belongs:
 
 - The design is about three times the planned 34,000 cells (`doc/plan.rst`, Size), and close to the sign-off's size bar.
 - P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (`doc/plan.rst`, Pipeline and latency).
-- The scan chains hold up to 596 of their 600 flops (about 599 with the synthesis hook of `run7`, which keeps 37 more flops), so a few more flops need another chain and two more scan ports.
+- The scan chains hold up to 599 of their 600 flops in `run7` (9,584 flops in 17 chains), so a few more flops need another chain and two more scan ports.
 - Two mutants survive (the syndrome unit's span counter bit 0 and the FCS unit's end flag); by reasoning, neither can show at the ports, but that is not proved.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
-- The routed ECO leaves long routed wires unbuffered: the resizer judges the nets it changes by an estimate, and neither the placement nor the global-route estimate buffers the codeword buffer's output-block wires that the extraction shows (`runs/run6.rst`, Routed ECO).
-- The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers, and those nets span up to 760 um (`u_cwbuf/read_pointer[0]` on `clknet_6_0__leaf_clk_core_regs` in `run6`), which gives their clock pins up to 277 ps of slew at the typical corner.
-- Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place.
-- The SRAM branch leads the register tree by about 1.23 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.476 ns in `run6`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+- The resizer judges the nets it changes by placement estimates, while nets that cross an SRAM row are routed up to 3.6 times longer; the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). Its thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived.
+- The clock tree leaves a group of leaves near the west edge 0.65 to 0.85 ns behind the mean on placement estimates, at the far end of a 0.36 pF branch; three port registers there miss the sign-off's 0.5 ns window by 48 ps (`runs/run7.rst`, Sign-off). A scripted move to a new leaf found no clock net with a free load arriving at the right time nearby, and is not in the flow.
+- The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers; the routed ECO gives each register clock pin slower than 0.16 ns at the slow corner a leaf buffer of its own (9 in `run7`).
+- Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`).
+- The SRAM branch leads the register tree by about 1.26 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.494 ns in `run7`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+- The RTL comparison passes, but 44 of its 31,095 compare points (the solvers' `b_delta` registers among them) rest on 20,000 random cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
 - CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
-- The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run on `run6`.
-- `run6`'s routed ECO and final stage were run by hand from the committed scripts of the time, since a `make` would have synthesised again after the synthesis hook changed its stamp.
-- `make` has not yet taken a run through the routed ECO and the final stage end to end: `run7`, which does so from the synthesis hook on, had reached the clock tree at this landing.
+- The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
+- `make signoff` on `run7` was stopped after its sign-off run, and the project's own checks were run by their scripts on the same database.
+- The timing models of the hand-off views were not compared with the flat timing.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | not met: sign-off on the final database -0.861 ns worst over 86 of 19,802 endpoints, -19.08 ns in all (placed -0.029 ns with ideal clocks, after the tree -0.069 ns, after global-route repair -0.141 ns, extracted before the ECO -1.746 ns) | `run6`, whole sign-off run |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: sign-off on the final database +0.059 ns worst setup slack (placed +0.038 ns with ideal clocks, after the tree -0.071 ns, after global-route repair -0.505 ns, extracted before the ECO -0.632 ns, after the first ECO round -0.031 ns, final +0.056 ns in the flow's own report) | `run7`, whole sign-off run |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
 | pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all twelve runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner | `run6`, whole sign-off run |
-| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.232 ns and 0.476 ns after the tree; SRAM input hold +0.173 ns (slow) and +0.053 ns (fast) | `run6`, tree stage |
-| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree | |
-| max transition | 1.2 ns (A), 0.8 ns (B) | not met: 50 pins over at the slow corner, up to 2.068 ns, and 6 SRAM outputs over their 64 fF (up to 71.55 fF) | `run6`, whole sign-off run |
-| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; 4 register clock pins at up to 276.71 ps | `run6`, whole sign-off run |
-| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,547 scan flops in 16 + 1 chains of at most 596, shift simulated through every chain of the final netlist | `run6` |
-| outline | 1.6:1, long side west-east, 48% utilization | 2,667.36 x 1,666.98 um core, 1.600:1, 47.92% at the floorplan, 58% final | `run6` |
-| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and the routed ECO with no router or antenna violation, 8.16 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run6`, whole sign-off run |
-| static IR drop | 3% per rail | 0.088% on VSS and 0.063% on VDD at 151.6 mW of workload power, fed over all TopMetal1 block pins | `run6`, whole sign-off run |
-| size | about 34,000 cells planned | 102,940 cells, of which 94,975 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,547 registers; with the synthesis hook 99,987 cells and 9,584 registers | synthesis of `run6` (sign-off size check) and of `run7` |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner, worst +0.029 ns (fast) | `run7`, whole sign-off run |
+| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.263 ns and 0.494 ns after the tree | `run7`, tree stage |
+| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree; not met for 3 of 370 port registers, clocked up to 0.548 ns after the mean against the 0.5 ns that sign-off allows | `run7`, whole sign-off run |
+| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner | `run7`, whole sign-off run |
+| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 100.65 ps | `run7`, whole sign-off run |
+| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run7` |
+| outline | 1.6:1, long side west-east, 48% utilization | 2,649.12 x 1,655.64 um core, 1.600:1, 48.07% at the floorplan, 58% final | `run7` (`make check-floorplan`'s script on the final database) |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 7.98 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run7`, whole sign-off run |
+| static IR drop | 3% per rail | 0.153% (1.835 mV) at 151.8 mW of workload power, fed over all TopMetal1 block pins | `run7`, whole sign-off run |
+| size | about 34,000 cells planned | 99,987 cells, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,584 registers | synthesis of `run7` (sign-off size check) |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
-| RTL comparison | final netlist matches the RTL | not met on `run6` (936 of 9,501 registers differ, synthesised before the synthesis hook); with the hook, 7 of 7 items pass on a probe synthesised as `run7` is (its floorplan database, before placement) | `run6`, whole sign-off run; probe |
-| gate-level simulation | bench on the synthesised and final netlists | both netlists: all twelve runs pass from three random starts and all ones | `run6`, whole sign-off run |
+| RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, whole sign-off run |
+| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, whole sign-off run |
 
 ## Documents
 
@@ -86,7 +86,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make congestion` | global-route estimate of the placed design with the routing settings |
 | `make cts` | clock trees with group balancing and the early SRAM branch, setup and hold repair |
 | `make route` | SRAM antenna diodes, global routing (stops on overflow), repair, antenna repair, detailed routing |
-| `make eco` | extraction of the routed database at the slow and fast extraction corners, then transition, load, setup and hold repair on it, with only the changed nets routed again |
+| `make eco` | two routed ECO rounds: each extracts the routed database at the slow and fast extraction corners, places buffers and clock leaves by rule from the extracted figures, repairs transition, load, setup and hold, and routes only the changed nets again; the first round's final database is the second round's input |
 | `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
 | `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database; DRC runs the kit's main rule set, as at a release |
