@@ -58,7 +58,7 @@ $(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl flow/repair.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
 $(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
 $(BUILD)/14_final.hash: $(BUILD)/13_eco.odb flow/extract.tcl
-$(BUILD)/15_eco.hash: $(BUILD)/14_final.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/eco_round.tcl flow/extract.tcl $(BUILD)/eco/14_final_slow.spef $(BUILD)/eco/14_final.hash
+$(BUILD)/15_eco.hash: $(BUILD)/14_final.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/eco_round.tcl flow/eco_clock.tcl flow/extract.tcl $(BUILD)/eco/14_final_slow.spef $(BUILD)/eco/14_final.hash
 $(BUILD)/16_final.hash: $(BUILD)/15_eco.odb flow/extract.tcl
 
 # The routed database extracted at both corners for the ECO, in a session of

@@ -388,6 +388,7 @@ The ECO therefore places some buffers by rule from the extracted figures before 
 
 The resizer then repairs transition and load with a 15% margin, setup and hold, only the new and resized cells are legalised, and only the nets on changed cells are routed again.
 Those nets are repaired on placement estimates, so the ECO runs twice: the second round takes the fill out of the first round's final database, reads its extraction, and repeats the rules and the repairs; the final stage after it fills and extracts again.
+Before its repairs, the second round also moves any register on a port path whose clock arrives more than 0.35 ns after the mean of those registers (on placement estimates) to a new leaf buffer beside it, fed from a clock net of the same clock gate with a free load through a chain of ``sg13g2_buf_2`` sized to bring it within 0.25 ns of the mean: port budgets count from that mean, and the sign-off allows 0.5 ns either side of it.
 
 Margins
 -------
