@@ -85,11 +85,11 @@ Hold is not judged before the clock tree.
      - 0 router violations; sign-off DRC see record
      - 2,567,429 with macros, 58% final
    * - ``run7``
-     - frozen RTL with the synthesis hook that keeps the RTL's registers (99,987 cells, 9,584 flops); rule-placed ECO buffers and register clock leaves, two routed ECO rounds, all by ``make``
-     - final database, GDS, views and a whole sign-off run
+     - frozen RTL with the synthesis hook that keeps the RTL's registers (99,987 cells, 9,584 flops); rule-placed ECO buffers and register clock leaves, two routed ECO rounds (the second run again with a new leaf for four late port registers), all by ``make``
+     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS
      - +0.038 placed, -0.071 after the tree, -0.505 after global-route repair, -0.632 extracted before the ECO, -0.031 after the first ECO round, +0.056 final (flow), +0.059 (sign-off)
      - 0.000 placed, -0.155 after the tree, -1.061 after global-route repair, -18.636 before the ECO, -0.031 after the first round, 0.000 final
-     - +0.044 after the tree (fast); +0.031 final (flow), +0.029 at sign-off
+     - +0.044 after the tree (fast); +0.031 final (flow), +0.028 at sign-off
      - 0 at global route
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,560,714 with macros, 58% final

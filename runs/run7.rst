@@ -14,7 +14,7 @@ Clock tree
 ----------
 
 62 buffers split the clock drivers to at most 8 loads; group balancing took the 107 groups' mean late arrivals from 3.354 to 4.278 ns to 4.142 to 4.250 ns in three rounds (515 buffers).
-The SRAM branch leads the register tree by 1.263 ns at the slow corner and 0.494 ns at the fast corner (``reports/cts_sram_branch.txt``).
+The SRAM branch leads the register tree by 1.263 ns at the slow corner and 0.494 ns at the fast corner (``reports/cts_sram_branch.txt``), and SRAM input hold is +0.090 ns (slow) and +0.051 ns (fast) after repair (``reports/cts_sram_hold_*.txt``).
 The stage ended at -0.071 ns worst and -0.155 ns total setup slack and +0.044 ns hold, 58% utilization.
 
 Global route
@@ -139,16 +139,57 @@ The sign-off's setup slack (+0.059 ns) is within 3 ps of the flow's own final re
 
 The three late registers take ``rx_valid``.
 Their leaf buffer, ``clkbuf_leaf_13_clk_core_regs``, sits at the far end of a branch that a ``sg13g2_buf_16`` (``wire30125``) drives over 0.36 pF, and its delay from that driver is 0.45 ns, against 0.11 to 0.19 ns for the other tree buffers of the path; the leaves around it near the west edge (11 to 16) all arrive 0.65 to 0.85 ns after the mean on placement estimates.
-A script that moves them to a new leaf fed from an earlier clock net was tried on this database before legalisation only; no clock net of the register tree with a free load arrives 0.2 to 0.6 ns ahead of the mean within 800 um of them, and the nearest earlier nets (the balance chains above ``u_align/u_cg_in``, 3.28 to 3.51 ns) brought them to 3.55 to 3.80 ns, early by as much as they had been late.
+A script that moves them to a new leaf fed from an earlier clock net was first tried on this database before legalisation: no clock net of the register tree with a free load arrives 0.2 to 0.6 ns ahead of the mean within 800 um of them, and the nearest earlier nets with a free load (the balance chains above ``u_align/u_cg_in``, 3.28 to 3.51 ns) brought them to 3.55 to 3.80 ns, early by as much as they had been late, so the script adds a chain of ``sg13g2_buf_2`` sized by the remaining gap (next section).
 
 The project's own checks were run by their scripts on the final database, since ``make signoff`` was stopped after the sign-off run (its sub-make would have rebuilt the second ECO round from a script then being edited): the floorplan and scan check passes (48.07% at the floorplan, core 2,649.12 x 1,655.64 um at 1.600:1, 17 chains of at most 599 flops, all 9,584 flops chained, signals on Metal2 to Metal5, TopMetal2 empty), the scan shift simulation passes through all 9,584 flops of the final netlist, and the four-state reset simulation passes.
 
 The hand-off views were written by ``make views BUILD=build/run7``, one session a corner: abstract LEF, netlist, SDC, SPEF (nominal, slow and fast), Liberty at the slow and fast corners and the GDS; they were not compared with the flat timing.
 
-What failed or went unchecked:
+What failed or went unchecked in this sign-off run:
 
-* the port skew of three registers, as above, stands in ``signoff/pending``;
+* the port skew of three registers, as above (answered in the next section);
 * the DRC's extra rule sets and the density rules were not run;
 * 44 compare points of the RTL comparison rest on random simulation;
 * the round-2 log of ``flow/15_eco.tcl`` was overwritten when ``make signoff``'s sub-make started the stage again, so its figures above are those printed during the run and copied here then;
 * the timing models were not compared with the flat timing.
+
+Second round again, with the port-register clocks
+-------------------------------------------------
+
+``flow/15_eco.tcl`` now first calls ``eco_port_register_clocks`` (``flow/eco_clock.tcl``), and ``make final BUILD=build/run7 THREADS=12`` ran the second round and the final stage again from the same first-round database:
+
+::
+
+   15_eco: 339 port registers, mean clock arrival 4.209 ns, 4 more than 0.35 ns behind it
+   15_eco: clk_port_leaf_0 fed from u_align/u_cg_in/clk_balance_4530216 (3.275 ns, 201 um away) through 7 chain buffers: registers at 4.239 ns
+   15_eco: routed, extracted
+   worst slack max -0.031
+   worst slack min -0.458
+   15_eco: 30 drivers: 18 buffers inserted, 12 buffers sized up
+   15_eco: repaired, before legalisation
+   worst slack max 0.056
+   worst slack min 0.031
+   15_eco: 56 cells new, resized or moved, 0 removed, 69 nets unrouted for rerouting
+
+The four registers (``u_los/valid_words[0]`` to ``[2]`` and ``u_align/valid_stage[1]``) share the new leaf; the -0.458 ns of hold came from the paths they launch into their neighbours, still on the late leaves, and hold repair closed it.
+The router took 645 markers to 0 and left no antenna miss.
+The final stage's report reads +0.056 ns setup (the solver iteration again), +0.031 ns hold and no pin over the transition, load or fanout limit; 7.98 m of wire and 839,968 vias.
+On placement estimates, the port registers' clock arrivals now run from 4.388 to 4.597 ns (the four moved ones at 4.577 ns), against 4.23 to 4.91 ns before; the chain's input wire loads the balance chain of ``u_align/u_cg_in``, which delays that gate's registers by about 0.16 ns.
+The layout picture above is of this final database.
+
+Final sign-off
+--------------
+
+``make signoff BUILD=build/run7 THREADS=14``, with an empty pending list, ran the whole sign-off on this final database and GDS in 50 minutes, recorded ``runs/signoff.csv``, and then ran the project's own checks:
+
+::
+
+   SIGNOFF PASS dsrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   port_skew/func/slow_1p08V_125C/clk_core: 0.26196 ns (at most 0.5), u_los/valid_words[3]$_DFFE_PN0P_/CLK at 4.363, mean 4.101; 0 of 370 port registers over
+
+Setup +0.059 ns and hold +0.028 ns (fast corner) over both modes and three corners, no transition, load or fanout miss, clock slew at most 100.67 ps at the typical corner, IR drop 0.153% (1.835 mV) at 151.9 mW, DRC 0 on the kit's main rules, LVS, routing and antenna pass.
+Port registers stay within 0.262 ns of their mean clock arrival in ``func`` at every corner, and within 0.546 ns in ``shift`` (1.2 ns allowed at 25 MHz).
+The floorplan and scan check, the scan shift simulation through all 9,584 flops of the final netlist and the four-state reset simulation pass as well (``build/run7/make_signoff2.log``).
+The hand-off views in ``build/run7/views`` were written from the first of the two final databases and were not written again.
+
+Left out by this run, as by the first: the DRC's extra rule sets and density; 44 compare points of the RTL comparison rest on random simulation; the timing models were not compared with the flat timing.

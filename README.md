@@ -9,17 +9,18 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 The picture shows the final database of run `run7`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 126,000 standard cells with repair, tie and antenna cells. Pins are in red.
 
-**Status: not signed off.**
+**Status: signed off (SIGNOFF PASS) on `run7`, at revision A's targets.**
 The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
-The whole sign-off run on `run7` (recorded in `runs/run7.rst` and `runs/signoff.csv`) passes 28 checks and fails one item of `clocks`: three registers on port paths (`u_los/valid_words[1]`, `[2]` and `u_align/valid_stage[1]`, which take `rx_valid`) are clocked 0.548 ns after the mean clock arrival of the port registers at the slow corner, against 0.5 ns allowed; it stands in `signoff/pending`.
-Setup (+0.059 ns at the slow corner), hold (+0.029 ns), transition, load and fanout, clock slew (101 ps at the typical corner), crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules pass.
-The B stepping ECO is not started.
+The whole sign-off run on `run7`'s final database (`make signoff BUILD=build/run7`, recorded in `runs/run7.rst` and `runs/signoff.csv`) passes every check with an empty pending list: setup +0.059 ns and hold +0.028 ns over both modes and three corners, no transition, load or fanout miss, clock slew at most 101 ps, port registers within 0.5 ns of their mean clock arrival, crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules.
+What that run left out is listed below (the DRC's extra rule sets and density, 44 compare points on random simulation).
+The B stepping ECO (60 ps hold uncertainty, 0.8 ns transition) is not started.
 
 ### RTL freeze
 
 The RTL is frozen at commit `dcd3367` (the last change to `rtl/` and `design.json`), declared here in the commit that adds this section.
 Later RTL changes need a reason from a report, a review or a failing test.
 The outline at freeze, from `run5` (`make check-floorplan`, which measures the utilization of standard cells and macros over the core at the floorplan): die 2,687.52 x 1,689.66 um, core 2,667.36 x 1,666.98 um (1.600:1, long side west to east), 47.92% utilization at the floorplan, 54% after placement repair and 58% after the clock tree (`report_design_area`).
+With the synthesis hook, which keeps 37 more registers, `run7`'s outline came out at die 2,669.28 x 1,678.32 um and core 2,649.12 x 1,655.64 um (1.600:1), 48.07% at the floorplan and 58% final.
 
 ### Known weaknesses
 
@@ -31,7 +32,7 @@ Each is written down where it belongs:
 - Two mutants survive (the syndrome unit's span counter bit 0 and the FCS unit's end flag); by reasoning, neither can show at the ports, but that is not proved.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
 - The resizer judges the nets it changes by placement estimates, while nets that cross an SRAM row are routed up to 3.6 times longer; the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). Its thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived.
-- The clock tree leaves a group of leaves near the west edge 0.65 to 0.85 ns behind the mean on placement estimates, at the far end of a 0.36 pF branch; three port registers there miss the sign-off's 0.5 ns window by 48 ps (`runs/run7.rst`, Sign-off). A scripted move to a new leaf found no clock net with a free load arriving at the right time nearby, and is not in the flow.
+- The clock tree leaves a group of leaves near the west edge 0.65 to 0.85 ns behind the mean on placement estimates, at the far end of a 0.36 pF branch, and three port registers there missed the sign-off's 0.5 ns window by 48 ps in `run7`'s first sign-off. The second ECO round moves such registers to a new leaf fed through a chain of seven `sg13g2_buf_2` from a balance chain 200 um away; that wire delays the `u_align/u_cg_in` gate's registers by about 0.16 ns (`runs/run7.rst`). The tree stage itself does not prevent it.
 - The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers; the routed ECO gives each register clock pin slower than 0.16 ns at the slow corner a leaf buffer of its own (9 in `run7`).
 - Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`).
 - The SRAM branch leads the register tree by about 1.26 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.494 ns in `run7`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
@@ -39,30 +40,29 @@ Each is written down where it belongs:
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
 - CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
-- `make signoff` on `run7` was stopped after its sign-off run, and the project's own checks were run by their scripts on the same database.
 - The timing models of the hand-off views were not compared with the flat timing.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: sign-off on the final database +0.059 ns worst setup slack (placed +0.038 ns with ideal clocks, after the tree -0.071 ns, after global-route repair -0.505 ns, extracted before the ECO -0.632 ns, after the first ECO round -0.031 ns, final +0.056 ns in the flow's own report) | `run7`, whole sign-off run |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: final sign-off +0.059 ns worst setup slack (placed +0.038 ns with ideal clocks, after the tree -0.071 ns, after global-route repair -0.505 ns, extracted before the ECO -0.632 ns, after the first ECO round -0.031 ns, final +0.056 ns in the flow's own report) | `run7`, final sign-off run |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
 | pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all twelve runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner, worst +0.029 ns (fast) | `run7`, whole sign-off run |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner, worst +0.028 ns (fast) | `run7`, final sign-off run |
 | SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.263 ns and 0.494 ns after the tree | `run7`, tree stage |
-| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree; not met for 3 of 370 port registers, clocked up to 0.548 ns after the mean against the 0.5 ns that sign-off allows | `run7`, whole sign-off run |
-| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner | `run7`, whole sign-off run |
-| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 100.65 ps | `run7`, whole sign-off run |
+| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree; every port register within 0.5 ns of that mean: at most 0.262 ns in `func` (slow corner), 0.546 ns in `shift` (1.2 ns allowed) | `run7`, final sign-off run |
+| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner | `run7`, final sign-off run |
+| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 100.67 ps | `run7`, final sign-off run |
 | modes | functional and scan shift | both modes timed by the whole sign-off run; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run7` |
 | outline | 1.6:1, long side west-east, 48% utilization | 2,649.12 x 1,655.64 um core, 1.600:1, 48.07% at the floorplan, 58% final | `run7` (`make check-floorplan`'s script on the final database) |
-| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 7.98 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run7`, whole sign-off run |
-| static IR drop | 3% per rail | 0.153% (1.835 mV) at 151.8 mW of workload power, fed over all TopMetal1 block pins | `run7`, whole sign-off run |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 7.98 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run7`, final sign-off run |
+| static IR drop | 3% per rail | 0.153% (1.835 mV) at 151.9 mW of workload power, fed over all TopMetal1 block pins | `run7`, final sign-off run |
 | size | about 34,000 cells planned | 99,987 cells, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,584 registers | synthesis of `run7` (sign-off size check) |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
-| RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, whole sign-off run |
-| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, whole sign-off run |
+| RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, final sign-off run |
+| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, final sign-off run |
 
 ## Documents
 
