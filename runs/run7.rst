@@ -190,6 +190,6 @@ Final sign-off
 Setup +0.059 ns and hold +0.028 ns (fast corner) over both modes and three corners, no transition, load or fanout miss, clock slew at most 100.67 ps at the typical corner, IR drop 0.153% (1.835 mV) at 151.9 mW, DRC 0 on the kit's main rules, LVS, routing and antenna pass.
 Port registers stay within 0.262 ns of their mean clock arrival in ``func`` at every corner, and within 0.546 ns in ``shift`` (1.2 ns allowed at 25 MHz).
 The floorplan and scan check, the scan shift simulation through all 9,584 flops of the final netlist and the four-state reset simulation pass as well (``build/run7/make_signoff2.log``).
-The hand-off views in ``build/run7/views`` were written from the first of the two final databases and were not written again.
+``make views BUILD=build/run7`` then wrote the hand-off views of this final database again, one session a corner (abstract LEF, netlist, SDC, SPEF at three extraction corners, Liberty at the slow and fast corners, GDS).
 
 Left out by this run, as by the first: the DRC's extra rule sets and density; 44 compare points of the RTL comparison rest on random simulation; the timing models were not compared with the flat timing.
