@@ -1,7 +1,8 @@
 run7: the synthesis hook, rule-placed ECO buffers and two ECO rounds, all by make
 =================================================================================
 
-This run took the frozen RTL through every stage with ``make final BUILD=build/run7 THREADS=12`` and then ``THREADS=10`` (the first ``make`` run through the routed ECO and the final stage end to end), in ``build/run7``.
+This run took the frozen RTL through every stage by ``make final BUILD=build/run7`` (the first ``make`` run through the routed ECO and the final stage end to end), in ``build/run7``: at twelve threads through the first ECO round and its final stage, at ten for the second round, and at twelve when the second round ran again; the two sign-off runs were ``make signoff`` at eight and fourteen.
+When the Makefile's prerequisites of the first ECO round gained ``flow/eco_fixes.tcl`` (already sourced by that round, whose scripts did not change), the stamps of ``13_eco`` and ``14_final`` were written again by their own ``make`` rules and the databases touched, so that ``make`` would not run the round again for a changed list alone.
 It answers ``run6``'s sign-off misses: the RTL comparison (the netlist is synthesised with the hook that keeps the RTL's registers), the long routed wires that the ECO left unbuffered, and the register clock pins on upper tree nets.
 
 Synthesis and placement
