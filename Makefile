@@ -19,7 +19,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan gpl place congestion check-floorplan early cts route eco final views signoff FORCE
+.PHONY: synth floorplan gpl place congestion check-floorplan early cts route eco final views views-b signoff eco-b FORCE
 .SECONDARY:
 
 # synthesis
@@ -106,6 +106,80 @@ $(BUILD)/final.gds: $(BUILD)/16_final.odb
 	$(ORFS) do-gds ADDITIONAL_GDS="$(SRAM_GDS)"
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# Revision B: the hold and transition ECO on the final database, in rounds.
+# Each round reads the extraction of the database before it. Rounds 1 to 3
+# repair what is over a limit (eco/b_eco.tcl), and round 4 what lies within
+# 5% of one (eco/b_touch_up.tcl). The last round's filled database is
+# revision B's.
+B_ROUNDS ?= 4
+B_SCRIPTS = eco/b_eco.tcl eco/dsrx_b.sdc flow/setup.tcl flow/extract.tcl flow/repair.tcl \
+	flow/eco_fixes.tcl flow/eco_round.tcl flow/route_layers.tcl flow/dsrx_func.sdc
+B_FINAL_SCRIPTS = eco/b_final.tcl flow/extract.tcl eco/dsrx_b.sdc
+B_LAST = $(BUILD)/b/$(B_ROUNDS)_final
+
+$(BUILD)/b/1_eco.hash: $(BUILD)/16_final.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/16_final.hash $(B_SCRIPTS)
+
+$(BUILD)/b/1_eco.odb: $(BUILD)/b/1_eco.hash $(BUILD)/16_final.odb
+	@mkdir -p $(BUILD)/logs
+	B_ROUND=1 $(OPENROAD) -log $(BUILD)/logs/b_1_eco.log eco/b_eco.tcl
+
+$(BUILD)/b/1_final.hash: $(BUILD)/b/1_eco.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/1_eco.hash $(B_FINAL_SCRIPTS)
+
+$(BUILD)/b/1_final.odb: $(BUILD)/b/1_final.hash $(BUILD)/b/1_eco.odb
+	B_ROUND=1 $(OPENROAD) -log $(BUILD)/logs/b_1_final.log eco/b_final.tcl
+
+$(BUILD)/b/2_eco.hash: $(BUILD)/b/1_final.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/1_final.hash $(B_SCRIPTS)
+
+$(BUILD)/b/2_eco.odb: $(BUILD)/b/2_eco.hash $(BUILD)/b/1_final.odb
+	B_ROUND=2 $(OPENROAD) -log $(BUILD)/logs/b_2_eco.log eco/b_eco.tcl
+
+$(BUILD)/b/2_final.hash: $(BUILD)/b/2_eco.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/2_eco.hash $(B_FINAL_SCRIPTS)
+
+$(BUILD)/b/2_final.odb: $(BUILD)/b/2_final.hash $(BUILD)/b/2_eco.odb
+	B_ROUND=2 $(OPENROAD) -log $(BUILD)/logs/b_2_final.log eco/b_final.tcl
+
+$(BUILD)/b/3_eco.hash: $(BUILD)/b/2_final.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/2_final.hash $(B_SCRIPTS)
+
+$(BUILD)/b/3_eco.odb: $(BUILD)/b/3_eco.hash $(BUILD)/b/2_final.odb
+	B_ROUND=3 $(OPENROAD) -log $(BUILD)/logs/b_3_eco.log eco/b_eco.tcl
+
+$(BUILD)/b/3_final.hash: $(BUILD)/b/3_eco.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/3_eco.hash $(B_FINAL_SCRIPTS)
+
+$(BUILD)/b/3_final.odb: $(BUILD)/b/3_final.hash $(BUILD)/b/3_eco.odb
+	B_ROUND=3 $(OPENROAD) -log $(BUILD)/logs/b_3_final.log eco/b_final.tcl
+
+$(BUILD)/b/4_eco.hash: $(BUILD)/b/3_final.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/3_final.hash eco/b_touch_up.tcl $(B_SCRIPTS)
+
+$(BUILD)/b/4_eco.odb: $(BUILD)/b/4_eco.hash $(BUILD)/b/3_final.odb
+	B_ROUND=4 $(OPENROAD) -log $(BUILD)/logs/b_4_eco.log eco/b_touch_up.tcl
+
+$(BUILD)/b/4_final.hash: $(BUILD)/b/4_eco.hash FORCE
+	@scripts/stamp.sh $@ $(BUILD)/b/4_eco.hash $(B_FINAL_SCRIPTS)
+
+$(BUILD)/b/4_final.odb: $(BUILD)/b/4_final.hash $(BUILD)/b/4_eco.odb
+	B_ROUND=4 $(OPENROAD) -log $(BUILD)/logs/b_4_final.log eco/b_final.tcl
+
+$(BUILD)/b/final.odb: $(B_LAST).odb
+	cp $< $@
+
+# GDS of revision B, by the same KLayout merge under a flow variant of its own.
+B_ORFS_RESULTS = $(BUILD)/results/ihp-sg13g2/dsrx/b
+$(BUILD)/b/final.gds: $(B_LAST).odb
+	mkdir -p $(B_ORFS_RESULTS) $(BUILD)/logs/ihp-sg13g2/dsrx/b $(BUILD)/reports/ihp-sg13g2/dsrx/b
+	cp $(B_LAST).def $(B_ORFS_RESULTS)/6_final.def
+	rm -f $(B_ORFS_RESULTS)/6_1_merged.gds $(B_ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds FLOW_VARIANT=b ADDITIONAL_GDS="$(SRAM_GDS)"
+	cp $(B_ORFS_RESULTS)/6_final.gds $@
+
+eco-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
+
 # Placed design against the floorplan and scan targets. CI, which stops at
 # global placement, gives PLACED=07_gpl.
 PLACED ?= 09_dpl
@@ -120,20 +194,43 @@ early: $(BUILD)/$(PLACED).odb
 
 # sign-off of the final database and the project's own checks on it
 # Every step runs, and the target fails if any of them failed.
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/b/final.odb $(BUILD)/b/final.gds
 	@failed=""; \
 	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory signoff-b-steps || failed="$$failed revision-B"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Revision B's sign-off and the project's own checks on its final database.
+.PHONY: signoff-b signoff-b-steps
+signoff-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
+	$(MAKE) --no-print-directory signoff-b-steps
+
+signoff-b-steps:
+	@failed=""; \
+	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/b || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
+	$(MAKE) --no-print-directory check-floorplan PLACED=b/final || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/b/final.odb || failed="$$failed scan-shift"; \
+	if [ -n "$$failed" ]; then echo "revision B: failed:$$failed"; exit 1; fi; \
+	echo "revision B: every step passed"
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC.
 views: $(BUILD)/final.gds $(BUILD)/final.odb
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
 	cp $(BUILD)/final.gds $(BUILD)/views/dsrx.gds
+
+# Revision B's hand-off views, from its last round's database and extraction.
+B_VIEWS = VIEW_DB=$(BUILD)/b/final.odb VIEW_PREFIX=$(B_LAST) VIEW_DIR=$(BUILD)/b/views \
+	VIEW_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc"
+views-b: $(BUILD)/b/final.gds $(BUILD)/b/final.odb
+	$(B_VIEWS) VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_b_slow.log flow/views.tcl
+	$(B_VIEWS) VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_b_fast.log flow/views.tcl
+	cp $(BUILD)/b/final.gds $(BUILD)/b/views/dsrx.gds
 
 # verification
 .PHONY: model-check unit ci-function picture

@@ -399,3 +399,34 @@ SRAM input hold is up to 0.98 ns on the address and 1.06 ns on the bitmap data a
 An early macro clock moves the launch of the read path earlier, so the read path gains the lead, while the address and write side, which the macro captures, loses it from its 5 ns of slack.
 The flow builds the branch from its own root buffer on the clock port and delays the register tree's root behind a chain of buffers until the branch leads by at least 1.05 ns late at the slow corner and 0.5 ns early at the fast corner; the lead it reached is in the record of each run.
 
+
+Revision B
+----------
+
+The B stepping raises the hold uncertainty to 60 ps and lowers the transition limit to 0.8 ns on every net, for the customer's low-temperature qualification.
+It is a script on revision A's routed final database, and A's outline, pins, macros, flops and clock tree stay as they are.
+Its constraints are A's, with ``eco/dsrx_b.sdc`` read after them in each mode.
+
+Under those constraints A's final database is close on hold and far off on transition.
+In ``run7`` the first ECO round read +0.016 ns setup, -0.048 ns hold and 3,263 pins over 0.8 ns at the slow corner on the flow's extraction.
+Most of those nets were repaired against 1.2 ns with a 15% margin, so they sit between 0.8 and 1.02 ns.
+One of them is the clock port's own net, which runs 1.26 mm from the west edge to the first buffer of the register tree, and which the port's driver (``sg13g2_buf_2``, as the SDC gives it) takes to 1.11 ns.
+
+Each ECO round (``eco/b_eco.tcl``) does the following on the routed database and its extraction:
+
+* keeps every flop size away from the resizer and holds the clock nets and the buffers that drive them, so that no flop or tree cell is resized, moved or removed (the clock gates have no other size);
+* in the first round only, puts a ``sg13g2_buf_16`` beside the clock port to drive the port's long net, which delays every sink alike;
+* gives every net over the transition or load limit a buffer beside its driver by the rules of the routed ECO (Floorplan), except that small buffers are left to the resizer to size up;
+* repairs transition and load with a 15% margin, with the test inputs left free so that the scan enable tree is repaired too, then setup, hold with a 30 ps margin over the 60 ps uncertainty (scan paths included), and setup again;
+* legalises only the new and resized cells and routes only their nets again.
+
+The nets that a round changes are repaired on placement estimates, so the ECO runs three such rounds, each on the extraction of the one before.
+A fourth round (``eco/b_touch_up.tcl``) then buffers the drivers of nets within 5% of the transition limit and the SRAM outputs within 5% of their load limit, since the sign-off extracts the layout again and can read a few picoseconds or a fraction of a femtofarad more than the flow.
+``eco/b_final.tcl`` fills and extracts after each round.
+In ``run7`` the rounds changed 1,965, 169, 21 and 9 cells, and the misses at the limits fell from 3,263 pins to 60, 19 and none.
+
+The ECO may touch at most 4% of the instances, and its hold buffers must take less than 8% of the standard-cell area.
+``make check-eco`` measures both against A's final database, and also fails if any macro or flop moved, changed size or went away.
+The sign-off of revision B (``signoff/dsrx_b.toml``) has the same limits with a 60 ps hold uncertainty on every clock, and freezes A's logic, clock tree, ports, pins and outline.
+The locked limits fix the transition limit at 1.2 ns, so the 0.8 ns limit stands in B's SDC, which the sign-off's electrical check reads.
+Its equivalence check compares B's final netlist with the synthesised netlist, as A's does.

@@ -19,17 +19,32 @@ set corner_files [dict create \
 foreach lib [dict get $corner_files $view_corner] {
     read_liberty $lib
 }
-read_db $build/final.odb
-read_sdc flow/dsrx_func.sdc
-read_spef $build/results/final_${view_corner}.spef
+# Revision A by default; revision B passes its database, extraction prefix,
+# folder and constraints.
+proc view_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set view_db [view_setting VIEW_DB $build/final.odb]
+set view_prefix [view_setting VIEW_PREFIX $build/results/final]
+set view_dir [view_setting VIEW_DIR $build/views]
+set view_sdc [view_setting VIEW_SDC flow/dsrx_func.sdc]
 
-file mkdir $build/views
+read_db $view_db
+foreach sdc $view_sdc {
+    read_sdc $sdc
+}
+read_spef ${view_prefix}_${view_corner}.spef
+
+file mkdir $view_dir
 # The abstract and the netlist are the same at both corners.
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/dsrx.lef
-    write_verilog $build/views/dsrx.v
-    write_sdc -no_timestamp $build/views/dsrx.sdc
-    file copy -force $build/results/final_nominal.spef $build/views/dsrx.spef
+    write_abstract_lef -bloat_occupied_layers $view_dir/dsrx.lef
+    write_verilog $view_dir/dsrx.v
+    write_sdc -no_timestamp $view_dir/dsrx.sdc
+    file copy -force ${view_prefix}_nominal.spef $view_dir/dsrx.spef
 }
-write_timing_model -library_name dsrx_$view_corner $build/views/dsrx_$view_corner.lib
-file copy -force $build/results/final_${view_corner}.spef $build/views/dsrx_${view_corner}.spef
+write_timing_model -library_name dsrx_$view_corner $view_dir/dsrx_$view_corner.lib
+file copy -force ${view_prefix}_${view_corner}.spef $view_dir/dsrx_${view_corner}.spef
