@@ -83,25 +83,28 @@ dict for {name record} $eco {
 }
 
 # Hold buffers are the resizer's hold* cells and the scan_hold* isolation
-# buffers that the ECO added.
-set hold_area 0.0
+# buffers, those of revision A included; the ECO's own are counted apart.
+set dbu [$eco_block getDbUnitsPerMicron]
 set cell_area 0.0
+set hold_area 0.0
 set hold_count 0
+set eco_hold_area 0.0
+set eco_hold_count 0
 foreach inst [$eco_block getInsts] {
     set master [$inst getMaster]
     if {[is_fill $master] || [$master isBlock]} {
         continue
     }
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-}
-set dbu [$eco_block getDbUnitsPerMicron]
-set cell_area [expr {$cell_area / ($dbu * $dbu) * 1e6}]
-foreach name $added {
-    if {[regexp {^(hold|scan_hold_)[0-9]} [file tail $name]]} {
-        set master [[$eco_block findInst $name] getMaster]
-        set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set name [$inst getName]
+    if {[regexp {^(hold|scan_hold_)[0-9]} [lindex [split $name /] end]]} {
+        set hold_area [expr {$hold_area + $area}]
         incr hold_count
+        if {![dict exists $start $name]} {
+            set eco_hold_area [expr {$eco_hold_area + $area}]
+            incr eco_hold_count
+        }
     }
 }
 
@@ -124,8 +127,8 @@ set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 puts [format "check-eco: start %d cells (fill left out), B %d" $cells [dict size $eco]]
 puts [format "check-eco: added %d, removed %d, resized or moved %d: %d touched, %.2f%% (limit %.1f%%)" \
     [llength $added] [llength $removed] [llength $changed] $touched $touched_pct $touched_limit_pct]
-puts [format "check-eco: hold buffers %d, %.1f um2, %.3f%% of %.0f um2 standard-cell area (limit %.1f%%)" \
-    $hold_count $hold_area $hold_pct $cell_area $hold_limit_pct]
+puts [format "check-eco: hold buffers %d, %.1f um2, %.3f%% of %.0f um2 standard-cell area (limit %.1f%%); %d of them, %.1f um2, added by the ECO" \
+    $hold_count $hold_area $hold_pct $cell_area $hold_limit_pct $eco_hold_count $eco_hold_area]
 puts "check-eco: macros and flops moved, resized or removed: [llength $held_moved] of $held"
 
 set failed {}

@@ -89,7 +89,11 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make eco` | two routed ECO rounds: each extracts the routed database at the slow and fast extraction corners, places buffers and clock leaves by rule from the extracted figures, repairs transition, load, setup and hold, and routes only the changed nets again; the first round's final database is the second round's input |
 | `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
-| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final database; DRC runs the kit's main rule set, as at a release |
+| `make eco-b` | revision B: the hold and transition ECO on the final database (`eco/`), in four rounds, with its final database and GDS |
+| `make views-b` | revision B's hand-off views |
+| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final databases of revisions A and B; DRC runs the kit's main rule set, as at a release |
+| `make signoff-b` | revision B's part of `make signoff`: `signoff run signoff/dsrx_b.toml`, `make check-eco`, the floorplan check and the scan shift on B's final database |
+| `make check-eco` | the project's own check of revision B against A: instances touched (at most 4%), hold buffer area (under 8% of the standard-cell area), macros and flops unmoved |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
 | `make early` | `signoff run signoff/dsrx.toml --early` on the placed database |
 | `make picture` | the layout picture in `runs/` |
