@@ -423,7 +423,7 @@ Each ECO round (``eco/b_eco.tcl``) does the following on the routed database and
 The nets that a round changes are repaired on placement estimates, so the ECO runs three such rounds, each on the extraction of the one before.
 A fourth round (``eco/b_touch_up.tcl``) then buffers the drivers of nets within 5% of the transition limit and the SRAM outputs within 5% of their load limit, since the sign-off extracts the layout again and can read a few picoseconds or a fraction of a femtofarad more than the flow.
 ``eco/b_final.tcl`` fills and extracts after each round.
-In ``run7`` the rounds changed 1,965, 169, 21 and 9 cells, and the misses at the limits fell from 3,263 pins to 60, 19 and none.
+In ``run7`` the rounds changed 1,965, 169, 21 and 9 cells, and the pins over a limit fell from 3,263 to 60 and 19, and after the third round to one SRAM output 0.4 fF over its load limit, which the flow's violator report had left out.
 
 The ECO may touch at most 4% of the instances, and its hold buffers must take less than 8% of the standard-cell area.
 ``make check-eco`` measures both against A's final database, and also fails if any macro or flop moved, changed size or went away.
