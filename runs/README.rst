@@ -93,6 +93,15 @@ Hold is not judged before the clock tree.
      - 0 at global route
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,560,714 with macros, 58% final
+   * - ``run7`` B
+     - as ``run7``; the B stepping (60 ps hold uncertainty, 0.8 ns transition) in four routed ECO rounds on its final database
+     - final database, GDS, views and whole sign-off run; SIGNOFF PASS
+     - +0.016 at the start (flow), -0.080 after round 1, +0.098 after rounds 2 to 4 (flow), +0.101 (sign-off)
+     - 0.000 at the start, -0.080 after round 1, 0.000 after rounds 2 to 4
+     - -0.048 at the start (flow, 60 ps), +0.030 final (flow), +0.020 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,589,598 with macros, 59% final
 
 Records
 -------
@@ -107,3 +116,4 @@ Records
    run5
    run6
    run7
+   run7_b

@@ -9,11 +9,11 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 The picture shows the final database of run `run7`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 126,000 standard cells with repair, tie and antenna cells. Pins are in red.
 
-**Status: signed off (SIGNOFF PASS) on `run7`, at revision A's targets.**
+**Status: revision A signed off (SIGNOFF PASS) on `run7`, at its targets; revision B, the hold and transition ECO on that database, signed off (SIGNOFF PASS) at B's targets.**
 The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
 The whole sign-off run on `run7`'s final database (`make signoff BUILD=build/run7`, recorded in `runs/run7.rst` and `runs/signoff.csv`) passes every check with an empty pending list: setup +0.059 ns and hold +0.028 ns over both modes and three corners, no transition, load or fanout miss, clock slew at most 101 ps, port registers within 0.5 ns of their mean clock arrival, crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules.
 What that run left out is listed below (the DRC's extra rule sets and density, 44 compare points on random simulation).
-The B stepping ECO (60 ps hold uncertainty, 0.8 ns transition) is not started.
+Revision B (60 ps hold uncertainty, 0.8 ns transition) is a script on A's final database (`eco/`, `make eco-b`), with its own sign-off configuration (`signoff/dsrx_b.toml`); `make signoff-b BUILD=build/run7` gave SIGNOFF PASS on its final database, 30 checks with an empty pending list, and the project's own checks passed on it (`runs/run7_b.rst`).
 
 ### RTL freeze
 
@@ -36,6 +36,10 @@ Each is written down where it belongs:
 - The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers; the routed ECO gives each register clock pin slower than 0.16 ns at the slow corner a leaf buffer of its own (9 in `run7`).
 - Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`).
 - The SRAM branch leads the register tree by about 1.26 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.494 ns in `run7`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+  That figure is the tree stage's, on placement estimates. On the final databases with the sign-off's extraction, one corner to a session, the lead reads 1.238 ns (slow) and 0.429 ns (fast) in revision A and 1.277 ns and 0.439 ns in revision B, so the fast lead ends below the planned 0.45 ns. SRAM input hold still passes the sign-off's slack check at every corner in both revisions.
+- Revision B takes four ECO rounds where A took two: three that repair what the flow's extraction reads over a limit, and a last one for what lies within 5% of one, since after the third round the flow's violator report left out an SRAM output 0.4 fF over its load limit. The 5% was chosen, not derived.
+- The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split, and two of those splits were the pins over 0.8 ns after the second round.
+- B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of its 31,095 compare points (the solvers' `b_delta` registers among them) rest on 20,000 random cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
 - CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
@@ -63,6 +67,20 @@ Each is written down where it belongs:
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
 | RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, final sign-off run |
 | gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, final sign-off run |
+
+### Revision B
+
+| target | specification | measured | from |
+|---|---|---|---|
+| hold uncertainty | 60 ps, hold at the slow and fast corners | 60 ps in `eco/dsrx_b.sdc` and in B's limits; sign-off hold met in both modes at every corner, worst +0.020 ns (`shift`, fast), +0.028 ns in `func` | `run7` B, sign-off |
+| max transition | 0.8 ns on every net | no pin over 0.8 ns, no load or fanout miss at any corner; worst 0.747 ns, and 60.5 of 64 fF at an SRAM output (3,263 pins over on A's database at the start) | `run7` B, sign-off |
+| setup | not negative | +0.101 ns (A: +0.059 ns) | `run7` B, sign-off |
+| instances touched | at most 4% | 2,254 of 127,578 (1.77%): 1,636 added, 526 resized, 92 moved, none removed | `run7` B, sign-off (`frozen`); `make check-eco` reads 2,228 of A's 125,887 (1.77%) |
+| hold buffers | under 8% of the standard-cell area | 1.26% (23,781 um2 of 1,885,552 um2, A's included); the ECO's own 133 take 1,646 um2 | `run7` B, `make check-eco` |
+| macros, clock tree, flops | in place | no macro or flop moved, resized or removed; the tree's cells unchanged but for one `sg13g2_buf_16` on the clock port's net, ahead of the tree's three first cells (listed in `[frozen]` with its reason) | `run7` B, sign-off (`frozen`) and `make check-eco` |
+| outline, pins, latency | as A | outline, ports, pins and pin order unchanged; latency 106 cycles in every run of the bench, on RTL and on B's final netlist | `run7` B, sign-off |
+| equivalence | | B's final netlist proved equal to the synthesised netlist (`equiv`), and its logic equal to A's but for buffers and sizes (`frozen`); the RTL comparison passes with the same 44 points on random cycles as A | `run7` B, sign-off |
+| static IR drop | 3% per rail | 0.153% (1.836 mV) at 153.3 mW | `run7` B, sign-off |
 
 ## Documents
 
