@@ -134,5 +134,6 @@ The SRAM branch's lead over the register tree was measured on both final databas
 The fast lead is below the planned 0.45 ns in both; the tree stage had read 0.494 ns on placement estimates.
 SRAM input hold passes the sign-off's slack check at every corner in both revisions.
 
+``make check-eco ECO_EDIT=tests/cases/check_eco_moved_flop.tcl``, which moves one flop of B's database by a row in memory, failed as it should (``check-eco: FAIL, macros and flops``).
 Revision B's hand-off views were written by ``make views-b`` (each corner in a session of its own).
 What was not run: the DRC's extra rule sets and density (as for A), and a comparison of B's hand-off views with flat timing.
