@@ -1,7 +1,8 @@
 # dsrx: ORFS synthesis, then our own OpenROAD stages
 
 BUILD ?= build/flow
-THREADS ?= 8
+# Runs repeat exactly only at the same thread count, so it is pinned here.
+THREADS ?= 12
 
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
@@ -37,7 +38,7 @@ $(NETLIST): $(BUILD)/synth.hash
 # Each stage reruns when the content of its script, the shared setup, the
 # constraints or the stamp of the stage before it has changed.
 $(BUILD)/%.hash: FORCE
-	@scripts/stamp.sh $@ flow/$*.tcl flow/setup.tcl flow/dsrx_func.sdc \
+	@scripts/stamp.sh $@ flow/$*.tcl flow/setup.tcl flow/wire_rc.tcl flow/dsrx_func.sdc \
 		$(patsubst %.odb,%.hash,$(filter %.odb,$^)) $(filter %.v %.tcl,$^)
 
 $(BUILD)/%.odb: $(BUILD)/%.hash
@@ -50,7 +51,7 @@ $(BUILD)/03_pins.hash: $(BUILD)/02_macros.odb
 $(BUILD)/04_tapcell.hash: $(BUILD)/03_pins.odb
 $(BUILD)/05_scan.hash: $(BUILD)/04_tapcell.odb
 $(BUILD)/06_pdn.hash: $(BUILD)/05_scan.odb
-$(BUILD)/07_gpl.hash: $(BUILD)/06_pdn.odb flow/scan_chains.tcl
+$(BUILD)/07_gpl.hash: $(BUILD)/06_pdn.odb flow/scan_chains.tcl $(BUILD)/gpl_mode.tcl
 $(BUILD)/08_repair.hash: $(BUILD)/07_gpl.odb
 $(BUILD)/09_dpl.hash: $(BUILD)/08_repair.odb
 $(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb flow/repair.tcl
@@ -58,8 +59,16 @@ $(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl flow/repair.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
 $(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash
 $(BUILD)/14_final.hash: $(BUILD)/13_eco.odb flow/extract.tcl
-$(BUILD)/15_eco.hash: $(BUILD)/14_final.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/eco_round.tcl flow/eco_clock.tcl flow/extract.tcl $(BUILD)/eco/14_final_slow.spef $(BUILD)/eco/14_final.hash
+$(BUILD)/15_eco.hash: $(BUILD)/14_final.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/eco_round.tcl flow/extract.tcl $(BUILD)/eco/14_final_slow.spef $(BUILD)/eco/14_final.hash
 $(BUILD)/16_final.hash: $(BUILD)/15_eco.odb flow/extract.tcl
+
+# Global placement is timing-driven. CI gives GPL_MODE=wirelength, which
+# leaves the timing out. The mode is a file so that its stamp follows it.
+GPL_MODE ?= timing
+$(BUILD)/gpl_mode.tcl: FORCE
+	@mkdir -p $(BUILD)
+	@echo 'set gpl_mode $(GPL_MODE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The routed database extracted at both corners for the ECO, in a session of
 # its own (flow/extract_db.tcl says why).
@@ -112,9 +121,9 @@ $(BUILD)/final.gds: $(BUILD)/16_final.odb
 # 5% of one (eco/b_touch_up.tcl). The last round's filled database is
 # revision B's.
 B_ROUNDS ?= 4
-B_SCRIPTS = eco/b_eco.tcl eco/dsrx_b.sdc flow/setup.tcl flow/extract.tcl flow/repair.tcl \
+B_SCRIPTS = eco/b_eco.tcl eco/dsrx_b.sdc flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl flow/repair.tcl \
 	flow/eco_fixes.tcl flow/eco_round.tcl flow/route_layers.tcl flow/dsrx_func.sdc
-B_FINAL_SCRIPTS = eco/b_final.tcl flow/extract.tcl eco/dsrx_b.sdc
+B_FINAL_SCRIPTS = eco/b_final.tcl flow/extract.tcl flow/wire_rc.tcl eco/dsrx_b.sdc
 B_LAST = $(BUILD)/b/$(B_ROUNDS)_final
 
 $(BUILD)/b/1_eco.hash: $(BUILD)/16_final.hash FORCE
@@ -192,36 +201,59 @@ early: $(BUILD)/$(PLACED).odb
 	@test -f signoff/dsrx.toml || { echo "early: signoff/dsrx.toml does not exist yet"; exit 1; }
 	signoff run signoff/dsrx.toml --early $(BUILD)/$(PLACED).odb
 
-# sign-off of the final database and the project's own checks on it
-# Every step runs, and the target fails if any of them failed.
+# Sign-off of both revisions and the project's own checks on them. The two
+# sign-off runs go side by side, because each spends most of its time in one
+# DRC job. SIGNOFF_FLAGS=--release applies the release bars. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
+
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/b/final.odb $(BUILD)/b/final.gds
-	@failed=""; \
-	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/full || failed="$$failed signoff"; \
+	@mkdir -p $(BUILD)/logs; failed=""; \
+	echo "make signoff: dsrx and dsrx_b side by side, logs in $(BUILD)/logs/signoff_a.log and signoff_b.log"; \
+	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) \
+		--out build/signoff/full > $(BUILD)/logs/signoff_a.log 2>&1 & a=$$!; \
+	sleep 120; \
+	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) \
+		--out build/signoff/b > $(BUILD)/logs/signoff_b.log 2>&1 & b=$$!; \
+	wait $$a || failed="$$failed signoff"; \
+	wait $$b || failed="$$failed signoff-b"; \
+	tail -n 3 $(BUILD)/logs/signoff_a.log $(BUILD)/logs/signoff_b.log; \
+	for level in dsrx dsrx_b; do \
+		grep -q "^$$level," runs/signoff.csv || failed="$$failed record-$$level"; \
+	done; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory signoff-b-steps || failed="$$failed revision-B"; \
+	$(MAKE) --no-print-directory revision-b-checks || failed="$$failed revision-B"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Revision B's sign-off and the project's own checks on its final database.
-.PHONY: signoff-b signoff-b-steps
+# Revision B's sign-off alone, and the project's own checks on its final database.
+.PHONY: signoff-b signoff-b-steps revision-b-checks
 signoff-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
 	$(MAKE) --no-print-directory signoff-b-steps
 
 signoff-b-steps:
 	@failed=""; \
-	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/b || failed="$$failed signoff"; \
+	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(THREADS) --record $(SIGNOFF_FLAGS) --out build/signoff/b || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory revision-b-checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "revision B: failed:$$failed"; exit 1; fi; \
+	echo "revision B: every step passed"
+
+revision-b-checks:
+	@failed=""; \
 	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
 	$(MAKE) --no-print-directory check-floorplan PLACED=b/final || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD)/b/final.odb || failed="$$failed scan-shift"; \
-	if [ -n "$$failed" ]; then echo "revision B: failed:$$failed"; exit 1; fi; \
-	echo "revision B: every step passed"
+	if [ -n "$$failed" ]; then echo "revision B checks: failed:$$failed"; exit 1; fi; \
+	echo "revision B checks: every step passed"
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC.
 views: $(BUILD)/final.gds $(BUILD)/final.odb
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
+	VIEW_CORNER=typ $(OPENROAD) -log $(BUILD)/logs/views_typ.log flow/views.tcl
 	cp $(BUILD)/final.gds $(BUILD)/views/dsrx.gds
 
 # Revision B's hand-off views, from its last round's database and extraction.
@@ -230,6 +262,7 @@ B_VIEWS = VIEW_DB=$(BUILD)/b/final.odb VIEW_PREFIX=$(B_LAST) VIEW_DIR=$(BUILD)/b
 views-b: $(BUILD)/b/final.gds $(BUILD)/b/final.odb
 	$(B_VIEWS) VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_b_slow.log flow/views.tcl
 	$(B_VIEWS) VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_b_fast.log flow/views.tcl
+	$(B_VIEWS) VIEW_CORNER=typ $(OPENROAD) -log $(BUILD)/logs/views_b_typ.log flow/views.tcl
 	cp $(BUILD)/b/final.gds $(BUILD)/b/views/dsrx.gds
 
 # verification
@@ -258,3 +291,4 @@ picture: $(BUILD)/$(PLACED).odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.boxes $(PICTURE) 900
 
 -include mk/ownchecks.mk
+-include mk/views.mk

@@ -229,7 +229,7 @@ The largest departures are these.
 * The search at P = 13 evaluates Lambda, Omega and the odd part of Lambda at 13 positions a cycle, with 13 inverters and multipliers and two root maps.
 * The frame units check the FCS at 16 octets a cycle at any lane alignment, keep a 7-stage lane pipeline (about 1,000 flops) for the read answers, and compute the CRC compensation of three slots.
 
-The planned size of this block is therefore about 102,000 cells, and the outline below is sized from the synthesized area.
+The planned size of this block is therefore about 102,000 cells, and the outline below was sized from the frozen synthesis.
 P is not chosen for size, because the latency leaves only P = 13 with spare cycles.
 Nothing was padded or left out to reach a figure.
 
@@ -348,8 +348,11 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side west to east, sized so that standard cells and macros fill 48% of the core at the floorplan.
-The synthesis at P = 13 gives 1,419,728 um2 of cells and the eleven macros 704,046 um2, so the core is 4,425,975 um2, or 2,661.1 x 1,663.2 um after rounding to rows and sites.
-The die adds about 10 um on each side for pin access.
+The frozen netlist (the synthesis of run7, at P = 13) gives 1,404,356 um2 of cells and the eleven macros 704,046 um2.
+At 48% that is a core of 4,392,500 um2, and at 1.6:1 its height is 1,656.9 um, which rounds to 438 rows of 3.78 um (1,655.64 um), and its width 2,649.02 um, which rounds to 5,519 sites of 0.48 um (2,649.12 um).
+The die adds 21 sites (10.08 um) west and east and three rows (11.34 um) south and north for pin access, so it is 2,669.28 x 1,678.32 um (4,479,926 um2).
+These boxes were fixed at RTL freeze and stand as figures in the floorplan script.
+The floorplan check reports what the current netlist fills of this fixed core and fails if that lies more than one point from 48%.
 Room for the B stepping's hold and transition fixes comes from the global placement density of 0.55 over a core that the macros and cells fill to 48%.
 
 The macros follow the data flow.

@@ -26,7 +26,7 @@ file mkdir $build/b/reports
 read_db $start
 read_sdc flow/dsrx_func.sdc
 read_sdc eco/dsrx_b.sdc
-source $::platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/route_layers.tcl
 set_propagated_clock [all_clocks]
@@ -38,34 +38,8 @@ remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
 
-# The clock port's net runs 1.26 mm from the west edge to the tree's first
-# buffer, and the port's driver (sg13g2_buf_2 in the SDC) gave it an edge of
-# 1.11 to 1.15 ns at the slow corner. A strong buffer beside the port now
-# drives that wire, ahead of every sink alike. It goes in between two
-# placement estimates and before the extraction is read (EST-0104 otherwise),
-# so the port's short net carries the old wire's figures until the final
-# extraction.
 set block [ord::get_db_block]
 estimate_parasitics -placement
-if {$round == 1} {
-    set port_net [$block findNet clk_core]
-    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-    set root [insert_buffer -net clk_core -load_pins $loads -buffer_cell sg13g2_buf_16 \
-        -location [list [expr {[$port_box xMax] / double($dbu) + 8.0}] [expr {[$port_box yMin] / double($dbu)}]] \
-        -buffer_name clk_core_port_buffer -net_name clk_core_port_net]
-    set root [sta::sta_to_db_inst $root]
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getNet] setSigType CLOCK
-            puts "$stage: [$root getName] drives [[$iterm getNet] getName] from the clock port"
-        }
-    }
-}
 
 # Macros, flops and the clock tree stay as they are. No flop size is open to
 # the resizer, and the clock nets and the buffers that drive them are held.

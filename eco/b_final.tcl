@@ -8,7 +8,7 @@ set round $::env(B_ROUND)
 read_db $build/b/${round}_eco.odb
 read_sdc flow/dsrx_func.sdc
 read_sdc eco/dsrx_b.sdc
-source $::platform/setRC.tcl
+source flow/wire_rc.tcl
 
 # Fill cells only: the kit's decap cells break rule M1.b beside routed Metal1.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -21,7 +21,7 @@ file mkdir $build/b/reports
 read_db $parasitics.odb
 read_sdc flow/dsrx_func.sdc
 read_sdc eco/dsrx_b.sdc
-source $::platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/route_layers.tcl
 set_propagated_clock [all_clocks]

@@ -8,9 +8,16 @@ read_lef $sram_dir/lef/$bitmap_macro.lef
 read_verilog $::env(FLOW_NETLIST)
 link_design dsrx
 read_sdc flow/dsrx_func.sdc
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 
-# synthesized area
+# The outline was fixed at RTL freeze (run7's synthesis): the core holds the
+# frozen netlist's cells and macros at 48% and is 1.6:1, and the margins of
+# about 10 um are whole sites and rows for pin access. The plan derives it.
+initialize_floorplan -site CoreSite \
+    -die_area {0 0 2669.28 1678.32} \
+    -core_area {10.08 11.34 2659.20 1666.98}
+
+# utilization of this netlist in the fixed outline
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -24,32 +31,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core at 48% utilization and 1.6:1, long side west to east. The height is a
-# whole number of rows and the width a whole number of sites.
-set utilization 0.48
-set aspect 1.6
-set row_height 3.78
-set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
-
-# The margins of about 10 um leave room for pin access, since there is no
-# ring. They are whole sites and rows, else the rows snap and the core shrinks.
-set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-
 set core [[ord::get_db_block] getCoreArea]
 set core_width [ord::dbu_to_microns [$core dx]]
 set core_height [ord::dbu_to_microns [$core dy]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+set die [$block getDieArea]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
-    $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+    $core_width $core_height [expr {$core_width * $core_height}] \
+    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 puts [format "floorplan: utilization %.2f%%, aspect %.3f" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 

@@ -44,9 +44,15 @@ global_connect
 # The kit's fanout limit of 8 holds on the clock too: leaves of 8 sinks. At
 # 100 um between buffers the tree was 4.2 ns deep at the slow corner, at 250 um
 # 3.3 ns, with the same spread.
+#
+# The builder's own insertion-delay balancing is off. In run7 it delayed the
+# register tree behind eleven sg13g2_buf_16 strung from the port to the middle
+# of the core, and hung the west-edge leaves on a 1.3 mm net, which put four
+# port registers 0.65 to 0.81 ns behind the mean. The SRAM branch and the
+# clock gates' subtrees are balanced below instead.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 250 -apply_ndr none -repair_clock_nets
+    -distance_between_buffers 250 -apply_ndr none -repair_clock_nets -no_insertion_delay
 
 # If the tree builder has hung the branch's root on a leaf of the register
 # tree, put it back on the clock port.
@@ -276,6 +282,151 @@ proc delay_entry {iterm cell prefix} {
     incr ::clock_buffers
 }
 
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# insert_buffer puts the buffer in the module of the loads, whose odb name
+# escapes the brackets of generate blocks.
+proc clock_output_net {made} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $made]]]
+    if {$inst eq "NULL"} {
+        error "10_cts: insert_buffer made no [get_full_name $made]"
+    }
+    set net [[$inst findITerm X] getNet]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Root buffer beside the port. The builder leaves the port driving the tree's
+# first cells in the middle of the core (run7: 1.26 mm of wire and a 1.11 ns
+# edge at clkbuf_0_clk_core), so the port's driver would set the tree's edge.
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set made [insert_buffer -net [$core_net getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {double([$port_box xMax]) / $dbu + 10}] [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]] \
+    -buffer_name clk_core_root -net_name clk_core_root]
+set root_net [clock_output_net $made]
+puts "10_cts: root buffer [get_full_name $made] beside the clock port drives [llength [clock_loads $root_net]] loads"
+
+# Trunk repeaters. Loads further than 400 um from their driver get a
+# sg13g2_buf_16 every 400 um on the way, shared by loads within 150 um of each
+# other, so that no clock net of A is slower than B's 0.8 ns, and the trunk's
+# edges are like the leaves'.
+set ::trunk_buffers 0
+proc trunk_repeaters {max_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {$max_distance * $dbu}]
+    set queue [clock_tree_nets]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [iterm_xy $driver] dx dy
+        set far {}
+        foreach iterm [clock_loads $net] {
+            lassign [iterm_xy $iterm] lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) > $step} {
+                lappend far [list $iterm $lx $ly]
+            }
+        }
+        while {[llength $far] > 0} {
+            lassign [lindex $far 0] first fx fy
+            set group {}
+            set rest {}
+            foreach item $far {
+                lassign $item iterm lx ly
+                if {[llength $group] < 8 && abs($lx - $fx) + abs($ly - $fy) <= 150 * $dbu} {
+                    lappend group $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set gx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            # one step along the path, across first, then up or down
+            set across [expr {$gx - $dx}]
+            if {abs($across) >= $step} {
+                set x [expr {$dx + ($across > 0 ? $step : -$step)}]
+                set y $dy
+            } else {
+                set x $gx
+                set y [expr {$dy + ($gy > $dy ? 1 : -1) * ($step - abs($across))}]
+            }
+            set name clk_trunk_$::trunk_buffers
+            set made [insert_buffer -net [$net getName] -load_pins [lmap item $group {sta_pin_of [lindex $item 0]}] \
+                -buffer_cell sg13g2_buf_16 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name $name]
+            incr ::trunk_buffers
+            lappend queue [clock_output_net $made]
+        }
+    }
+}
+trunk_repeaters 400
+puts "10_cts: $::trunk_buffers trunk repeaters on clock loads over 400 um from their driver"
+
+# Registers on an upper net of the tree, beside its buffers, get a leaf
+# buffer of their own, so that every register clock pin sits on a leaf net
+# with the same number of stages as its neighbours. Clock gates are sinks of
+# the tree like registers, so a leaf may hold both.
+proc is_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master getType] eq "CORE" && [$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"}]
+}
+
+# A tree buffer or inverter on the net, which the builder's dummy loads
+# (clkload*, no output net) are not.
+proc drives_clock {iterm} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+        return 0
+    }
+    foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [clock_loads [$out getNet]]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stray_registers {} {
+    set found {}
+    foreach net [clock_tree_nets] {
+        set registers {}
+        set others 0
+        foreach iterm [clock_loads $net] {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[is_register $iterm]} {
+                lappend registers $iterm
+            } elseif {[drives_clock $iterm]} {
+                incr others
+            }
+        }
+        if {[llength $registers] > 0 && $others > 0} {
+            lappend found [list $net $registers]
+        }
+    }
+    return $found
+}
+
+set ::leaf_buffers 0
+foreach entry [stray_registers] {
+    lassign $entry net registers
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [iterm_xy $iterm] 0}]] / double([llength $registers]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [iterm_xy $iterm] 1}]] / double([llength $registers]) / $dbu}]
+    set name clk_leaf_$::leaf_buffers
+    set made [insert_buffer -net [$net getName] -load_pins [lmap iterm $registers {sta_pin_of $iterm}] \
+        -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name $name -net_name $name]
+    clock_output_net $made
+    incr ::leaf_buffers
+}
+puts "10_cts: $::leaf_buffers leaf buffers for registers on upper tree nets"
+
 split_clock_fanout 8
 puts "10_cts: $::fanout_buffers buffers split clock drivers to at most 8 loads"
 
@@ -331,12 +482,13 @@ proc branch_lead {min_max} {
 }
 
 # The branch should lead by about 1.0 ns at the slow corner and by at least
-# 0.45 ns at the fast corner. Too little lead delays the register tree at its
-# roots; more than 1.2 ns at the slow corner, with the fast lead above 0.5 ns,
-# delays the branch.
+# 0.50 ns at the fast corner: the plan asks for 0.45 ns, and in run7 the final
+# extraction read 0.065 ns less than the tree stage's estimate. Too little
+# lead delays the register tree at its roots; more than 1.2 ns at the slow
+# corner, with the fast lead above 0.58 ns, delays the branch.
 set sram_entry [$sram_root findITerm A]
 set register_entries {}
-foreach iterm [$core_net getITerms] {
+foreach iterm [$root_net getITerms] {
     if {[$iterm getInst] ne $sram_root && [$iterm isInputSignal]} {
         lappend register_entries $iterm
     }
@@ -350,11 +502,11 @@ while {1} {
     if {$lead_buffers >= 16} {
         error "10_cts: the SRAM branch lead did not settle after $lead_buffers buffers"
     }
-    if {$lead_slow < 1.0 || $lead_fast < 0.45} {
+    if {$lead_slow < 1.0 || $lead_fast < 0.50} {
         foreach iterm $register_entries {
             delay_entry $iterm sg13g2_buf_8 clk_core_delay
         }
-    } elseif {$lead_slow > 1.2 && $lead_fast > 0.5} {
+    } elseif {$lead_slow > 1.2 && $lead_fast > 0.58} {
         delay_entry $sram_entry sg13g2_buf_8 clk_sram_delay
     } else {
         break
@@ -367,6 +519,99 @@ lassign [max_clock_fanout] worst_fanout worst_net
 puts "10_cts: largest clock fanout $worst_fanout ($worst_net)"
 if {$worst_fanout > 8} {
     error "10_cts: clock net $worst_net drives $worst_fanout loads, over the fanout limit of 8"
+}
+set strays [stray_registers]
+if {[llength $strays] > 0} {
+    error "10_cts: [llength $strays] upper tree nets still clock registers, first [[lindex $strays 0 0] getName]"
+}
+
+# Every clock pin's edge at the slow corner, and the longest clock wire.
+proc clock_edges {} {
+    set worst 0.0
+    set worst_pin ""
+    set longest 0
+    set longest_net ""
+    foreach net [clock_tree_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [iterm_xy $driver] dx dy
+        }
+        foreach iterm [clock_loads $net] {
+            set pin [sta_pin_of $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$driver ne "NULL"} {
+                lassign [iterm_xy $iterm] lx ly
+                set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                if {$distance > $longest} {
+                    set longest $distance
+                    set longest_net [$net getName]
+                }
+            }
+        }
+    }
+    return [list $worst $worst_pin [expr {$longest / 1000.0}] $longest_net]
+}
+lassign [clock_edges] worst_edge worst_edge_pin longest longest_net
+puts [format "10_cts: slowest clock edge %.3f ns at %s, longest driver to load %.0f um on %s" \
+    $worst_edge $worst_edge_pin $longest $longest_net]
+if {$worst_edge > 0.8} {
+    error "10_cts: a clock edge of $worst_edge ns at $worst_edge_pin is over revision B's 0.8 ns"
+}
+
+# Port registers against the mean clock arrival of their clock, late at the
+# slow corner, which is how the sign-off counts port budgets: flops on a path
+# from a data input or to a data output.
+proc port_register_spread {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![string match scan_* $name] && ![string match rst_* $name] && $name ne "test_mode"} {
+            lappend inputs $port
+        }
+    }
+    set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+    set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+    set arrivals [dict create]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![string match sg13g2_*df* [get_property $cell ref_name]]} {
+            continue
+        }
+        set clock_pin [get_pins [get_full_name $cell]/CLK]
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        dict set arrivals [get_name [lindex $clocks 0]] [get_full_name $cell] [get_property $clock_pin arrival_max_rise]
+    }
+    set result {}
+    dict for {clock registers} $arrivals {
+        set values [dict values $registers]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set worst 0.0
+        set worst_register ""
+        dict for {register arrival} $registers {
+            if {abs($arrival - $mean) > abs($worst)} {
+                set worst [expr {$arrival - $mean}]
+                set worst_register $register
+            }
+        }
+        lappend result [list $clock [llength $values] $mean $worst $worst_register]
+    }
+    return $result
+}
+foreach entry [port_register_spread] {
+    lassign $entry clock count mean worst worst_register
+    puts [format "10_cts: %s port registers %d, mean clock arrival %.3f ns, furthest %+.3f ns (%s)" \
+        $clock $count $mean $worst $worst_register]
 }
 
 set_placement_padding -global -left 1 -right 1

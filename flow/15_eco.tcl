@@ -14,7 +14,6 @@ source flow/route_layers.tcl
 source flow/repair.tcl
 source flow/eco_fixes.tcl
 source flow/eco_round.tcl
-source flow/eco_clock.tcl
 set_propagated_clock [all_clocks]
 
 file mkdir $build/reports
@@ -25,12 +24,6 @@ remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
 
-# Port registers far behind the mean clock arrival move to a new leaf that
-# brings them near it (flow/eco_clock.tcl), judged on placement estimates,
-# since the clock pins must change before the extraction is read (EST-0104
-# otherwise); the estimate is then made again for the changed nets.
-estimate_parasitics -placement
-eco_port_register_clocks 15_eco 0.35
 estimate_parasitics -placement
 read_corners $build/eco/14_final
 eco_repair 15_eco $build/reports/eco2

@@ -142,42 +142,24 @@ proc eco_buffer_drivers {stage drivers} {
     puts "$stage: [dict size $drivers] drivers: $inserted buffers inserted, $resized buffers sized up"
 }
 
-# Register clock pins whose extracted edge is slow get a leaf buffer of their
-# own beside them, fed from the net they were on, which leaves that net's
-# fanout as it was. In run6, the registers clocked from an upper net of the
-# tree, beside its buffers, read up to 277 ps at the typical corner against
-# the 150 ps limit (326 ps at the slow corner, whose figures ran 1.18 to 1.3
-# times the typical ones), on nets that span up to 757 x 299 um. SRAM clock
-# pins have leaves of their own already.
-proc eco_register_clock_leaves {stage max_slew} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set created 0
+# Register clock pins with a slow extracted edge. The tree stage hangs every
+# register on a leaf net, so these are only counted here. In run6 and run7,
+# registers clocked from an upper net of the tree read up to 277 ps at the
+# typical corner against the 150 ps limit (326 ps at the slow corner).
+proc eco_report_register_clocks {stage max_slew} {
+    set count 0
+    set worst 0.0
+    set worst_pin ""
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        set iterm [eco_iterm $pin]
-        set register [$iterm getInst]
-        if {[[$register getMaster] getType] eq "BLOCK"} {
-            continue
-        }
         set slew [get_property $pin slew_max]
-        if {$slew <= $max_slew} {
-            continue
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
         }
-        set net [$iterm getNet]
-        lassign [$register getLocation] x y
-        set name clk_reg_leaf_$created
-        # insert_buffer puts the buffer in the register's module and appends
-        # a number to the names given.
-        set made [insert_buffer -net [$net getName] -load_pins $pin -buffer_cell sg13g2_buf_2 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name $name -net_name ${name}_net]
-        set buffer [$block findInst [string map {[ \\[ ] \\]} [get_full_name $made]]]
-        if {$buffer eq "NULL"} {
-            error "$stage: insert_buffer made no $name"
+        if {$slew > $max_slew} {
+            incr count
         }
-        [[$buffer findITerm X] getNet] setSigType CLOCK
-        puts "$stage: [$register getName] ([format %.3f $slew] ns on [$net getName]) moves to $name"
-        incr created
     }
-    puts "$stage: $created register clock leaf buffers for clock pins over $max_slew ns"
+    puts [format "%s: %d register clock pins over %.2f ns at the slow corner, worst %.3f ns at %s" \
+        $stage $count $max_slew $worst $worst_pin]
 }

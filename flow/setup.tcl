@@ -31,7 +31,7 @@ proc macros_of {master_name} {
 proc open_stage {name} {
     read_db $::build/$name.odb
     read_sdc flow/dsrx_func.sdc
-    source $::platform/setRC.tcl
+    source flow/wire_rc.tcl
 
     # Keep repair off the clock gates, the hold latch and the double-drive reset flop, as the kit's own flow does.
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -83,3 +83,17 @@ max = 110
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: 48% utilization of the frozen netlist's cells and
+# macros over the core, core at 1.6:1 with its long side west to east
+# (die 2,669.28 x 1,678.32 um, core 2,649.12 x 1,655.64 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4479000
+max = 4481000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61

@@ -45,8 +45,6 @@ sdc = ["flow/dsrx_shift.sdc", "eco/dsrx_b.sdc"]
 [frozen]
 start = "$build/final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["clk_core_port_buffer*", "clkbuf_0_clk_core", "clk_balance_730196", "clk_sram_delay_51530704"]
-reason = "the clock port's 1.26 mm net needs a buffer beside the port to meet the 0.8 ns transition limit, so the tree's three first cells (named here) now hang on that buffer, with their sizes and places unchanged"
 
 # The ECO may touch at most 4% of the instances.
 [[goal]]
