@@ -1,0 +1,422 @@
+motmot-dsrx integration notes
+=============================
+
+``dsrx`` is a flat hard block of about 126,000 standard cells and 11 SRAM macros, with one core clock at 137.5 MHz and a 25 MHz reference clock.
+The raw line from the SerDes gearbox enters on the west edge, the two MAC lanes leave on the east edge, and the reference domain and the test ports sit on the north edge.
+This note gives what the chip needs to place, connect, time and test it.
+What the ports do is specified in the interface document (*motmot-dsrx interface*), and the plan (*motmot-dsrx plan*) derives the outline, the grid and the clock tree.
+
+Every measured figure below comes from ``run7``, the signed-off run, on its final databases (``build/run7/final.odb`` for revision A, ``build/run7/b/final.odb`` for revision B).
+The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title, so that they can be replaced together when a later run is signed off.
+
+Outline and placement
+---------------------
+
+.. list-table:: Outline, ``run7`` (figures script)
+   :header-rows: 1
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die
+     - 0, 0
+     - 2,669.28, 1,678.32
+     - 2,669.28 x 1,678.32
+   * - core
+     - 10.08, 11.34
+     - 2,659.20, 1,666.98
+     - 2,649.12 x 1,655.64
+
+The block is placed unrotated, with its long side west to east.
+Its port budgets assume the gearbox next to the west pins and the MAC beyond a channel east of the east pins.
+The outline is fixed, and revision B has the same outline, pins and abstract as A (the two LEF files are identical).
+
+The block expects no keep-out outside its die box.
+Its cells and Metal1 rails stay at least 9.84 um inside the die edge and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin, the wires to within 0.275 um of the edge (read from ``run7`` A's GDS with KLayout).
+The abstract obstructs Metal1 to TopMetal1 over the whole die box, so the chip routes only TopMetal2 over the block.
+The chip must leave the three pin windows below free for its own fan-out on the pin layers.
+
+Pins
+----
+
+Signal pins sit on the die edge, 0.72 um deep and 0.2 um wide.
+The LEF gives the rectangle of each pin, and the table gives the windows.
+Positions are the lower edge of a pin along its edge (y on the west and east edges, x on the north edge).
+
+.. list-table:: Signal pins, ``run7`` (figures script)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - window (um)
+     - closest pitch (um)
+     - ports, in order along the edge
+   * - west
+     - Metal3
+     - 135
+     - 831.50 to 998.66
+     - 0.84
+     - ``rx_data`` (831.50 to 941.54), ``rx_valid`` (942.38), ``rst_core_n`` (943.22), ``clk_core`` (998.66)
+   * - east
+     - Metal3
+     - 200
+     - 712.22 to 879.38
+     - 0.84
+     - ``mac_accept``, ``mac_ctrl0``, ``mac_ctrl1``, ``mac_data0``, ``mac_data1``, ``mac_fec_status``, ``mac_llid``, ``mac_llid_valid``, ``mac_mpcp_time``, ``mac_valid0``, ``mac_valid1``
+   * - north
+     - Metal4
+     - 39
+     - 993.50 to 1,029.98
+     - 0.96
+     - ``scan_in[16:0]`` (993.50 to 1,008.86), ``clk_ref`` (1,009.82), then ``scan_out[16:0]`` (1,010.78 to 1,029.98) with ``test_mode`` (1,013.66), ``scan_en`` (1,016.54), ``ref_los`` (1,017.50) and ``rst_ref_n`` (1,019.42) among them
+   * - south
+     - none
+     - 0
+     -
+     -
+     -
+
+The supply pins are the TopMetal1 straps (Power).
+
+Clocks
+------
+
+``clk_core`` times everything but the loss-of-signal watchdog, which runs on ``clk_ref``.
+Each clock enters at one pin and is buffered inside the block, so the chip delivers it to the pin only.
+The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.2 ns (slow corner) before the registers do.
+
+Insertion delay is the arrival at the sinks' clock pins from the clock pin, with the routed wires extracted at each corner and without the SDC's 5% derate, which the chip applies itself.
+The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+
+.. list-table:: Insertion delay in ns, revision A, ``run7`` (figures script)
+   :header-rows: 1
+
+   * - sinks
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``, 9,573 register clock pins, mean
+     - 4.120
+     - 2.549
+     - 1.661
+   * - ``clk_core``, register clock pins, range
+     - 3.797 to 4.682
+     - 2.356 to 2.929
+     - 1.535 to 1.944
+   * - ``clk_core``, 20 SRAM clock pins, range
+     - 2.713 to 2.957
+     - 1.652 to 1.846
+     - 1.047 to 1.201
+   * - ``clk_ref``, 11 register clock pins, mean (range)
+     - 0.435 (0.428 to 0.445)
+     - 0.273 (0.269 to 0.279)
+     - 0.177 (0.175 to 0.181)
+
+.. list-table:: Insertion delay in ns, revision B, ``run7`` (figures script)
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``, register clock pins, mean
+     - 3.601
+     - 2.292
+     - 1.546
+   * - ``clk_core``, register clock pins, range
+     - 3.235 to 4.136
+     - 2.076 to 2.658
+     - 1.404 to 1.829
+   * - ``clk_core``, SRAM clock pins, range
+     - 2.165 to 2.399
+     - 1.369 to 1.564
+     - 0.918 to 1.073
+   * - ``clk_ref``, register clock pins, mean (range)
+     - 0.435 (0.428 to 0.445)
+     - 0.273 (0.269 to 0.279)
+     - 0.177 (0.175 to 0.181)
+
+The sign-off, with its own extraction, read mean ``clk_core`` arrivals of 4.101, 2.549 and 1.681 ns in A and 3.568, 2.292 and 1.576 ns in B (its reports of ``run7``).
+The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` (2.65 and 4.62 ns for ``clk_core`` in A at the slow corner).
+
+The figures above assume the SDC's driver, an ``sg13g2_buf_2`` at each input pin, and a stronger driver shortens them.
+In revision A the ``clk_core`` pin drives its own long net: 1.26 mm east to the first buffer of the register tree, with the SRAM branch's first buffer and a balance buffer near the pin.
+In B a ``sg13g2_buf_16`` beside the pin drives that net, so the pin is a small load and the tree's insertion delay is about 0.5 ns shorter.
+
+.. list-table:: Clock pins as loads, ``run7`` (figures script and Liberty views)
+   :header-rows: 1
+
+   * - pin
+     - net at the pin, slow (pF)
+     - Liberty pin capacitance, slow and fast (pF)
+     - edge at the pin and at the first buffer with ``sg13g2_buf_2``, slow (ns)
+   * - ``clk_core``, A
+     - 0.349 (0.302 of wire)
+     - 0.329, 0.268
+     - 0.904, 1.163
+   * - ``clk_core``, B
+     - 0.054
+     - 0.034, 0.033
+     - 0.148, 0.180
+   * - ``clk_ref``, A and B
+     - 0.055
+     - 0.035, 0.033
+     - 0.151, 0.183
+
+The net figures include the SDC's 20 fF at each input pin.
+For A the chip's ``clk_core`` driver must therefore be an ``sg13g2_buf_2`` or stronger close to the pin, since with that cell the first buffer's input edge is already 1.163 ns against the 1.2 ns limit.
+Both clocks were closed with 220 ps of setup uncertainty and 40 ps (A) or 60 ps (B) of hold uncertainty, which must cover the jitter that the chip delivers at the pins.
+
+The two clocks are asynchronous, and the block assumes no relation of frequency or phase between them.
+Exactly two single-bit signals cross, each through a two-stage synchroniser: the traffic toggle into ``clk_ref`` and the loss of signal back into ``clk_core``.
+Each crossing is bounded by one core period with ``set_max_delay -ignore_clock_latency`` and has no hold check, and the chip's constraints must keep the two clocks apart (no ``set_clock_groups`` and no false path between them) so that the bound stays in force.
+The SDC view carries these exceptions.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ref_n`` are active low, asserted asynchronously and released in their own domain through a two-stage synchroniser, so the chip can release them at any time and in either order.
+Each clock must run for its reset to be released.
+Inside the block a reset pin reaches its synchroniser within one core period (``set_max_delay``), with no hold check.
+The interface document (section Resets) gives the cycle-exact release and what a reset of one domain alone does.
+
+After ``rst_core_n`` is released, the core comes out of reset on the second rising edge of ``clk_core``.
+The LLID filter then clears all 512 bitmap words, one word of each bitmap macro a cycle, in 256 cycles, while ``STATUS[3]`` reads 1.
+Codeword lock, and with it every lane valid, is held off until this walk has ended, so no frame reaches the filter or the MAC before then.
+``rx_valid`` is ignored in reset, and the gearbox may run on throughout.
+On a clean line, block lock takes up to 62 valid words (about 109 cycles) and codeword lock needs ``CWSYNC[3:0]`` good codewords (2 after reset) and the walk's end.
+A data block leaves on a lane 106 cycles after its first bit arrived, and only if codeword lock was up when its word entered the buffer (5 cycles after arrival).
+The first frame the MAC can accept therefore starts on the lanes no earlier than about 360 cycles (2.6 us) after the release.
+This bound is worked out from the interface figures and was not measured.
+
+Port budgets
+------------
+
+The block was closed to the budgets below (``flow/dsrx_func.sdc``, ``flow/dsrx_shift.sdc``).
+Input and output delays count from the mean clock arrival at the block's registers, not from the clock pin.
+The SDC gives that point as the clock pin of a register whose arrival lies near the mean (``-reference_pin``).
+The chip should therefore clock the gearbox's launching flops and the MAC's capturing flops at about the block's mean insertion delay (table above).
+The sign-off of ``run7`` A kept every port register within 0.262 ns of that mean in ``func`` at every corner, and within 0.546 ns in ``shift``.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input delay, min and max (ns)
+     - output delay, min and max (ns)
+     - driver, load
+   * - ``func``
+     - ``rx_data``, ``rx_valid``
+     - ``clk_core``
+     - 0.0, 2.6
+     -
+     - ``sg13g2_buf_2``, 10 fF
+   * - ``func``
+     - ``mac_*``
+     - ``clk_core``
+     -
+     - 0.0, 3.6
+     - 20 fF
+   * - ``func``
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 0.0, 2.6
+     - 0.0, 3.6
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``func``
+     - ``scan_in[16]``, ``ref_los``, ``scan_out[16]``
+     - ``clk_ref``
+     - 0.0, 2.6
+     - 0.0, 3.6
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``func``
+     - ``rst_core_n``, ``rst_ref_n``
+     - none
+     - at most 7.2727 inside the block, no hold check
+     -
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``shift``
+     - every port of each domain but the resets
+     - its own, 40 ns
+     - 0.0, 20.0
+     - 0.0, 20.0
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``shift``
+     - ``rst_core_n``, ``rst_ref_n``
+     - none
+     - at most 40.0 inside the block, no hold check
+     -
+     - ``sg13g2_buf_2``, 20 fF
+
+The driving cell applies to every input, the clocks included.
+``test_mode`` and ``scan_en`` must be low in functional operation, and ``func`` holds them at 0.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+Its pins are the vertical TopMetal1 straps of its own grid, and TopMetal2 is left empty for the chip.
+The chip must run horizontal TopMetal2 straps across the block and connect them with TopVia2 to every ``VDD`` and ``VSS`` strap of the table.
+
+.. list-table:: Supply pins on TopMetal1, ``run7`` A and B (figures script)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - pitch (um)
+     - x of the first and last strap's west edge (um)
+     - y span (um)
+   * - ``VDD``
+     - 52
+     - 3.0
+     - 50.4
+     - 46.38, 2,616.78
+     - 11.12 to 1,667.20
+   * - ``VSS``
+     - 53
+     - 3.0
+     - 50.4
+     - 21.18, 2,641.98
+     - 10.71 to 1,667.61
+
+The specification allows a static IR drop of 3% per rail over the chip and the block together.
+The sign-off of ``run7`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
+
+.. list-table:: Static IR drop, ``run7`` sign-off
+   :header-rows: 1
+
+   * - revision, power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - left to the chip's grid
+   * - A, 151.9 mW
+     - 1.835 mV (0.153%)
+     - 1.08 mV (0.09%)
+     - 2.847% on ``VDD`` (34.2 mV at 1.2 V), 2.91% on ``VSS``
+   * - B, 153.3 mW
+     - 1.836 mV (0.153%)
+     - 1.10 mV (0.09%)
+     - 2.847% on ``VDD``, 2.91% on ``VSS``
+
+Because the sign-off fed each strap along its whole length, the drop along TopMetal1 between the chip's TopMetal2 straps comes out of the chip's share.
+By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.05 mV for TopMetal2 straps 200 um apart and 0.2 mV at 400 um.
+
+Scan
+----
+
+Every one of the 9,584 flops is a scan flop, on 17 chains ordered by placement, one domain to a chain.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at most 600 flops.
+
+.. list-table:: Scan chains, ``run7`` final netlist (scan shift simulation)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 15 (1, 4, 7, 11 and 14 hold 599)
+     - ``clk_core``
+     - 598 or 599
+   * - 16
+     - ``clk_ref``
+     - 11
+
+Both clocks shift at 25 MHz (40 ns) with ``scan_en`` high, and the scan ports have half the period outside the block (Port budgets).
+``scan_en`` also opens every clock gate.
+``test_mode`` high bypasses both reset synchronisers, so that the reset pins reach the flops directly, and both resets must then be held high during shift.
+The scan shift simulation shifts through every chain of ``run7``'s final netlist with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
+No test patterns were generated, and the fault coverage is not known.
+
+SRAM test pins
+--------------
+
+The macros' BIST inputs are not brought out.
+Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run7`` A).
+The two-port slices' unused functional inputs (port A's read enable, port B's write enable, data and mask) are tied low as well.
+The chip therefore cannot run the macros' BIST, and the arrays can be exercised only through the function: the bitmap by management reads and writes, and the codeword buffer by traffic.
+The macros are not on the scan chains, while the flops around them are.
+
+Fill and density
+----------------
+
+The block holds filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``) in every free site, but no decap cells, because the kit's decap cells break rule M1.b beside routed Metal1.
+It holds no metal fill, and its GDS is the plain merge of the routed layout with the cell and SRAM layouts.
+The sign-off's DRC ran the kit's main rule set only, so density was not checked on the block.
+Metal fill and the density rules are left to the chip, over the block's area too.
+
+Revisions and views
+-------------------
+
+Revision A ships as signed off.
+Revision B is the hold and transition ECO on A's final database, with macros, flops, pins and outline unchanged.
+
+.. list-table:: Revisions, ``run7``
+   :header-rows: 1
+
+   * - item
+     - A
+     - B
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - transition limit
+     - 1.2 ns
+     - 0.8 ns (``eco/dsrx_b.sdc``, read after each mode's SDC)
+   * - ``clk_core`` pin
+     - drives the 1.26 mm net to the tree
+     - ``sg13g2_buf_16`` beside the pin drives it
+   * - sign-off setup, hold (worst)
+     - +0.059 ns, +0.028 ns
+     - +0.101 ns, +0.020 ns
+   * - instances
+     - 125,876 placed
+     - 1,636 added, 526 resized, 92 moved (1.77%)
+   * - workload power
+     - 151.9 mW
+     - 153.3 mW
+   * - views
+     - ``make views BUILD=build/run7``, in ``build/run7/views``
+     - ``make views-b BUILD=build/run7``, in ``build/run7/b/views``
+
+Both view sets hold the same files, written from that revision's final database and extraction, each corner in a session of its own.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``dsrx.gds``
+     - layout, with the SRAM layouts merged in
+   * - ``dsrx.lef``
+     - abstract: pins, supply straps and the obstruction of Metal1 to TopMetal1 (the same in A and B)
+   * - ``dsrx_slow.lib``, ``dsrx_fast.lib``
+     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+   * - ``dsrx.v``
+     - final netlist
+   * - ``dsrx.spef``, ``dsrx_slow.spef``, ``dsrx_fast.spef``
+     - extraction, nominal and scaled by 1.12 and 0.88
+   * - ``dsrx.sdc``
+     - functional constraints (for B with B's own read after them)
+
+The SDC view holds the ``func`` mode only, and its port delays refer to an internal register's clock pin, which exists in the netlist view but not in the timing model.
+With the timing model, the chip uses the budgets of the table above and the shift constraints of ``flow/dsrx_shift.sdc``.
+The timing models of ``run7`` were not compared with the flat timing.
+
+Updating the figures
+--------------------
+
+``scripts/integration_figures.tcl`` reads a final database with the SDC and the extraction of one corner, and prints the outline, the pins by edge and layer, the supply straps, the tied macro pins, the insertion delays and the clock pins' nets.
+Each corner runs in a session of its own, for example for revision B at the slow corner:
+
+::
+
+   FIGURES_CORNER=slow FIGURES_DB=build/run7/b/final.odb FIGURES_SPEF=build/run7/b/4_final \
+       FIGURES_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc" \
+       openroad -no_init -exit -threads 2 scripts/integration_figures.tcl
+
+``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run7/final.odb``, the extraction ``build/run7/results/final`` and the SDC ``flow/dsrx_func.sdc``.
+The keep-out distances, the IR drop and the scan chains come from the GDS, the sign-off and the scan shift simulation instead.
