@@ -292,3 +292,4 @@ picture: $(BUILD)/$(PLACED).odb
 
 -include mk/ownchecks.mk
 -include mk/views.mk
+-include mk/mutants.mk
