@@ -341,7 +341,10 @@ The chains are ordered by location, and a synchroniser's first stage is always f
 The clock trees are built after placement with leaves of at most eight sinks, the kit's fanout limit.
 The tree builder still leaves the root buffer of a compact gated subtree driving all its leaf buffers (32 of them in ``run5``), so the flow then splits every clock driver with more than eight loads by position into groups of at most eight, each behind a buffer of its own.
 The tree builder gives each clock gate's subtree and the ungated registers a tree of their own and balances them only coarsely, so the flow then measures the mean late arrival of each of these groups at the slow corner and delays each group at its entry (the gate's clock pin, or the top of an ungated branch) by buffers until it is within one buffer of the latest group.
-The SRAM clock pins have a branch of their own from the clock port, which leads the register tree (see Margins).
+The tree builder's own insertion-delay balancing is off, because in ``run7`` it strung eleven buffers from the port to the middle of the core and hung the west-edge leaves on a 1.3 mm net, 0.8 ns behind the mean; the group balancing above does that work.
+A ``sg13g2_buf_16`` beside the clock port drives the tree, and every clock load further than 400 um from its driver gets a repeater every 400 um on the way, so that no clock net is slower than revision B's 0.8 ns and the trunk's edges are like the leaves'.
+Registers that the builder hangs on a net that also drives tree buffers get a leaf buffer of their own, so that every register clock pin sits on a leaf net.
+The SRAM clock pins have a branch of their own from the root buffer, which leads the register tree (see Margins).
 Once the tree is built the constraints are read again, so that the port budgets count from the registers' mean clock arrival.
 
 Floorplan
@@ -380,27 +383,30 @@ Every SRAM input driven by logic therefore gets an antenna diode beside its pin,
 After detailed routing the wires are extracted with the kit's rules and scaled by 1.12 and 0.88 to the slow and fast extraction corners.
 A scripted ECO then gives each SRAM a clock leaf buffer of its own beside its clock pins, repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
 The repairs ahead of routing see estimated wires only, and in ``run5`` the routed design broke the transition limit at 148 pins that they had not seen.
+The estimates take per-layer wire figures fitted to ``run7``'s extraction (``flow/wire_rc.tcl``), scaled to the slow and fast corners as the extraction is, because the kit's figures gave Metal5 0.086 fF/um where this block's extraction reads 0.189.
+On ``run7``'s routed database, the global-route estimate with the kit's figures read the 100 worst endpoints 0.459 ns better than the extraction on average, and with the fitted ones 0.085 ns worse.
 
 The resizer judges a net by a Steiner tree of its pins, and nets that cross an SRAM row are routed round it: in ``run6`` a sample of 214 nets over 60 fF read a median of 1.13 times their estimate once extracted, and up to 3.6 times.
 The ECO therefore places some buffers by rule from the extracted figures before the resizer runs:
 
 * every net over the transition or load limit gets a ``sg13g2_buf_8`` beside its driver (a ``sg13g2_buf_4`` just outside the pin edge where an SRAM output drives it, halfway to the loads where a strong buffer drives it already; a small buffer is sized up instead);
-* so does every driver whose edge is slower than 0.4 ns on a path within 0.1 ns of missing setup;
-* every register clock pin whose edge is slower than 0.16 ns at the slow corner gets a ``sg13g2_buf_2`` leaf of its own beside it, fed from the net it was on.
-  The typical corner's limit is 150 ps, and the slow corner's clock-pin edges ran 1.18 to 1.3 times the typical ones in ``run6``.
+* so does every driver whose edge is slower than 0.4 ns on a path within 0.1 ns of missing setup.
+
+The ECO changes no clock net. It counts the register clock pins whose edge is slower than 0.16 ns at the slow corner (the typical corner's limit is 150 ps, and the slow corner's clock-pin edges ran 1.18 to 1.3 times the typical ones in ``run6``).
 
 The resizer then repairs transition and load with a 15% margin, setup and hold, only the new and resized cells are legalised, and only the nets on changed cells are routed again.
 Those nets are repaired on placement estimates, so the ECO runs twice: the second round takes the fill out of the first round's final database, reads its extraction, and repeats the rules and the repairs; the final stage after it fills and extracts again.
-Before its repairs, the second round also moves any register on a port path whose clock arrives more than 0.35 ns after the mean of those registers (on placement estimates) to a new leaf buffer beside it, fed from a clock net of the same clock gate with a free load through a chain of ``sg13g2_buf_2`` sized to bring it within 0.25 ns of the mean: port budgets count from that mean, and the sign-off allows 0.5 ns either side of it.
 
 Margins
 -------
 
 The SRAM clock-to-output is about 5.1 ns of the 7.27 ns period at the slow corner, so every macro input comes straight from a flop and ``DOUT`` goes straight into a flop.
 The read path then has about 1.8 ns of slack before wires with ideal clocks.
-SRAM input hold is up to 0.98 ns on the address and 1.06 ns on the bitmap data and mask at the slow corner, so the macros' clock pins must hang on a branch about 1.0 ns ahead of the register tree (at least 0.45 ns at the fast corner).
+SRAM input hold is up to 0.98 ns on the address and 1.06 ns on the bitmap data and mask at the slow corner, so the macros' clock pins must hang on a branch about 1.0 ns ahead of the register tree (at least 0.45 ns at the fast corner, judged on the final database with its extraction).
 An early macro clock moves the launch of the read path earlier, so the read path gains the lead, while the address and write side, which the macro captures, loses it from its 5 ns of slack.
-The flow builds the branch from its own root buffer on the clock port and delays the register tree's root behind a chain of buffers until the branch leads by at least 1.05 ns late at the slow corner and 0.5 ns early at the fast corner; the lead it reached is in the record of each run.
+The flow builds the branch from its own root buffer and delays the register tree's root behind a chain of buffers until the branch leads by at least 1.0 ns late at the slow corner and 0.50 ns early at the fast corner on placement estimates.
+The 0.05 ns above the 0.45 ns covers the drop from estimate to extraction, which was 0.065 ns in ``run7`` with the kit's wire figures.
+``scripts/sram_lead.tcl`` measures the lead on the final database, one corner a session, and the record of each run gives both.
 
 
 Revision B
@@ -413,12 +419,10 @@ Its constraints are A's, with ``eco/dsrx_b.sdc`` read after them in each mode.
 Under those constraints A's final database is close on hold and far off on transition.
 In ``run7`` the first ECO round read +0.016 ns setup, -0.048 ns hold and 3,263 pins over 0.8 ns at the slow corner on the flow's extraction.
 Most of those nets were repaired against 1.2 ns with a 15% margin, so they sit between 0.8 and 1.02 ns.
-One of them is the clock port's own net, which runs 1.26 mm from the west edge to the first buffer of the register tree, and which the port's driver (``sg13g2_buf_2``, as the SDC gives it) takes to 1.11 ns.
 
 Each ECO round (``eco/b_eco.tcl``) does the following on the routed database and its extraction:
 
 * keeps every flop size away from the resizer and holds the clock nets and the buffers that drive them, so that no flop or tree cell is resized, moved or removed (the clock gates have no other size);
-* in the first round only, puts a ``sg13g2_buf_16`` beside the clock port to drive the port's long net, which delays every sink alike;
 * gives every net over the transition or load limit a buffer beside its driver by the rules of the routed ECO (Floorplan), except that small buffers are left to the resizer to size up;
 * repairs transition and load with a 15% margin, with the test inputs left free so that the scan enable tree is repaired too, then setup, hold with a 30 ps margin over the 60 ps uncertainty (scan paths included), and setup again;
 * legalises only the new and resized cells and routes only their nets again.
