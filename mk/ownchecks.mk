@@ -19,3 +19,17 @@ scan-shift:
 check-eco: $(BUILD)/final.odb $(BUILD)/b/final.odb
 	ECO_START_DB=$(BUILD)/final.odb ECO_FINAL_DB=$(BUILD)/b/final.odb ECO_EDIT="$(ECO_EDIT)" \
 		openroad -exit -no_init -threads 1 scripts/check_eco.tcl
+
+# SRAM clock branch lead on the final database of A or B, one corner a session.
+# Bad input: make sram-lead BUILD=build/run7 (0.437 ns at the fast corner)
+.PHONY: sram-lead
+LEAD_DB ?= $(BUILD)/final.odb
+LEAD_PREFIX ?= $(BUILD)/results/final
+LEAD_SDC ?= flow/dsrx_func.sdc
+sram-lead:
+	@mkdir -p $(BUILD)/logs; for corner in slow fast; do \
+		LEAD_CORNER=$$corner LEAD_DB=$(LEAD_DB) LEAD_SPEF=$(LEAD_PREFIX)_$$corner.spef LEAD_SDC="$(LEAD_SDC)" \
+			openroad -exit -no_init -threads 2 -log $(BUILD)/logs/sram_lead_$$corner.log scripts/sram_lead.tcl > /dev/null; \
+		status=$$?; grep -h '^sram_lead\|^Error' $(BUILD)/logs/sram_lead_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
