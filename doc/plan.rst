@@ -344,6 +344,7 @@ The tree builder gives each clock gate's subtree and the ungated registers a tre
 The tree builder's own insertion-delay balancing is off, because in ``run7`` it strung eleven buffers from the port to the middle of the core and hung the west-edge leaves on a 1.3 mm net, 0.8 ns behind the mean; the group balancing above does that work.
 A ``sg13g2_buf_16`` beside the clock port drives the tree, and every clock load further than 400 um from its driver gets a repeater every 400 um on the way, so that no clock net is slower than revision B's 0.8 ns and the trunk's edges are like the leaves'.
 Registers that the builder hangs on a net that also drives tree buffers get a leaf buffer of their own, so that every register clock pin sits on a leaf net.
+Each SRAM gets a clock leaf buffer of its own beside its clock pins, in place of the builder's few SRAM leaves, whose nets ran up to 1 mm along the macro rows (0.44 ns edges in ``run6`` against the 0.38 ns that the fast corner's Liberty allows).
 The SRAM clock pins have a branch of their own from the root buffer, which leads the register tree (see Margins).
 Once the tree is built the constraints are read again, so that the port budgets count from the registers' mean clock arrival.
 
@@ -381,7 +382,7 @@ The SRAM abstracts carry no antenna data, so the router's antenna check cannot s
 Every SRAM input driven by logic therefore gets an antenna diode beside its pin, and so does every gate that an SRAM output drives.
 
 After detailed routing the wires are extracted with the kit's rules and scaled by 1.12 and 0.88 to the slow and fast extraction corners.
-A scripted ECO then gives each SRAM a clock leaf buffer of its own beside its clock pins, repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
+A scripted ECO then repairs transition, load, setup and hold on these wires, moves only the new and resized cells, and routes only their nets again.
 The repairs ahead of routing see estimated wires only, and in ``run5`` the routed design broke the transition limit at 148 pins that they had not seen.
 The estimates take per-layer wire figures fitted to ``run7``'s extraction (``flow/wire_rc.tcl``), scaled to the slow and fast corners as the extraction is, because the kit's figures gave Metal5 0.086 fF/um where this block's extraction reads 0.189.
 On ``run7``'s routed database, the global-route estimate with the kit's figures read the 100 worst endpoints 0.459 ns better than the extraction on average, and with the fitted ones 0.085 ns worse.

@@ -299,6 +299,72 @@ proc clock_output_net {made} {
     return $net
 }
 
+# SRAM clock leaves. The builder gives the twenty SRAM clock pins a few leaf
+# buffers whose nets run up to 1 mm along the macro rows (0.44 ns edges in
+# run6 against the 0.38 ns that the fast corner's Liberty allows). Each
+# SRAM's clock pins get a sg13g2_buf_16 of their own beside them, driven from
+# the old leaf's input so that the branch keeps its depth, and the old leaf
+# goes.
+set leaf_loads [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach pin_name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict lappend leaf_loads [[$iterm getNet] getName] $iterm
+        }
+    }
+}
+set sram_leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set sram_leaves 0
+dict for {net_name sram_pins} $leaf_loads {
+    set net [$block findNet $net_name]
+    set leaf [[$net getFirstOutput] getInst]
+    if {$leaf eq $sram_root || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        error "10_cts: SRAM clock net $net_name is driven by [$leaf getName], not a leaf buffer"
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set by_sram [dict create]
+    foreach iterm $sram_pins {
+        dict lappend by_sram [[$iterm getInst] getName] $iterm
+    }
+    dict for {sram_name pins} $by_sram {
+        set macro_box [[$block findInst $sram_name] getBBox]
+        set pin_box [[lindex $pins 0] getBBox]
+        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+            set y [expr {[$macro_box yMin] - 8 * $dbu}]
+        } else {
+            set y [expr {[$macro_box yMax] + 8 * $dbu}]
+        }
+        set name clk_sram_leaf_$sram_leaves
+        set buffer [odb::dbInst_create $block $sram_leaf_master $name]
+        $buffer setLocation [$pin_box xMin] $y
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block ${name}_net]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf_net
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        incr sram_leaves
+    }
+    if {[llength [clock_loads $net]] > 0} {
+        error "10_cts: SRAM clock net $net_name keeps [llength [clock_loads $net]] loads"
+    }
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+}
+global_connect
+puts "10_cts: $sram_leaves SRAM clock leaf buffers beside the macros"
+if {$sram_leaves != 11} {
+    error "10_cts: expected a clock leaf for each of the 11 SRAMs, made $sram_leaves"
+}
+
 # Root buffer beside the port. The builder leaves the port driving the tree's
 # first cells in the middle of the core (run7: 1.26 mm of wire and a 1.11 ns
 # edge at clkbuf_0_clk_core), so the port's driver would set the tree's edge.
