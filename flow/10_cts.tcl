@@ -352,8 +352,16 @@ dict for {net_name sram_pins} $leaf_loads {
         }
         incr sram_leaves
     }
-    if {[llength [clock_loads $net]] > 0} {
-        error "10_cts: SRAM clock net $net_name keeps [llength [clock_loads $net]] loads"
+    # The builder's dummy loads (no output net) balanced the old leaf net and go with it.
+    foreach iterm [clock_loads $net] {
+        set load [$iterm getInst]
+        foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                error "10_cts: SRAM clock net $net_name also drives [$load getName]"
+            }
+        }
+        puts "10_cts: dummy load [$load getName] on $net_name removed"
+        odb::dbInst_destroy $load
     }
     [$leaf findITerm A] disconnect
     odb::dbInst_destroy $leaf
