@@ -352,15 +352,30 @@ dict for {net_name sram_pins} $leaf_loads {
         }
         incr sram_leaves
     }
-    # The builder's dummy loads (no output net) balanced the old leaf net and go with it.
+    # A leaf net that also feeds a buffer of the branch (the builder's wire
+    # repair puts one on the way to the bitmap SRAMs) stays. Otherwise the
+    # builder's dummy loads (no output net), which balanced it, go with it.
+    set dummies {}
+    set feeds 0
     foreach iterm [clock_loads $net] {
         set load [$iterm getInst]
+        set drives 0
         foreach out [$load getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                error "10_cts: SRAM clock net $net_name also drives [$load getName]"
+                set drives 1
             }
         }
-        puts "10_cts: dummy load [$load getName] on $net_name removed"
+        if {$drives} {
+            incr feeds
+        } else {
+            lappend dummies $load
+        }
+    }
+    if {$feeds > 0} {
+        puts "10_cts: SRAM clock net $net_name keeps [$leaf getName], which also feeds $feeds buffers"
+        continue
+    }
+    foreach load $dummies {
         odb::dbInst_destroy $load
     }
     [$leaf findITerm A] disconnect
