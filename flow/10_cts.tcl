@@ -384,8 +384,14 @@ dict for {net_name sram_pins} $leaf_loads {
 }
 global_connect
 puts "10_cts: $sram_leaves SRAM clock leaf buffers beside the macros"
-if {$sram_leaves != 11} {
-    error "10_cts: expected a clock leaf for each of the 11 SRAMs, made $sram_leaves"
+# A macro whose two clock pins sat on different leaf nets has two leaves.
+dict for {net_name sram_pins} $leaf_loads {
+    foreach iterm $sram_pins {
+        set owners [lsort -unique [lmap load [clock_loads [$iterm getNet]] {[$load getInst] getName}]]
+        if {[llength $owners] != 1} {
+            error "10_cts: the clock leaf of [[$iterm getInst] getName] also drives [llength $owners] other cells"
+        }
+    }
 }
 
 # Root buffer beside the port. The builder leaves the port driving the tree's
