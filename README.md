@@ -9,11 +9,14 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 The picture shows the final database of run `run7`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 126,000 standard cells with repair, tie and antenna cells. Pins are in red.
 
-**Status: revision A signed off (SIGNOFF PASS) on `run7`, at its targets; revision B, the hold and transition ECO on that database, signed off (SIGNOFF PASS) at B's targets.**
+**Status: revision A signed off (SIGNOFF PASS) on `run7`, at its targets; revision B, the hold and transition ECO on that database, signed off (SIGNOFF PASS) at B's targets. `run8`, the run that fixes `run7`'s closure at its causes, is under way and not yet signed off.**
 The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
 The whole sign-off run on `run7`'s final database (`make signoff BUILD=build/run7`, recorded in `runs/run7.rst` and `runs/signoff.csv`) passes every check with an empty pending list: setup +0.059 ns and hold +0.028 ns over both modes and three corners, no transition, load or fanout miss, clock slew at most 101 ps, port registers within 0.5 ns of their mean clock arrival, crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules.
 What that run left out is listed below (the DRC's extra rule sets and density, 44 compare points on random simulation).
 Revision B (60 ps hold uncertainty, 0.8 ns transition) is a script on A's final database (`eco/`, `make eco-b`), with its own sign-off configuration (`signoff/dsrx_b.toml`); `make signoff-b BUILD=build/run7` gave SIGNOFF PASS on its final database, 30 checks with an empty pending list, and the project's own checks passed on it (`runs/run7_b.rst`).
+
+The current flow differs from the one that built `run7` (`runs/run8.rst`): the outline is fixed at the freeze, every estimate uses wire figures fitted to `run7`'s extraction, the tree stage builds a root buffer beside the clock port, trunk repeaters, a clock leaf for each SRAM and a leaf for every register that the tree builder left on an upper net, and the routed ECOs no longer change the clock tree.
+`run8` is `make signoff BUILD=build/run8` from a clean checkout of this flow at the pinned 12 threads; the figures in the tables below are still `run7`'s until it has been signed off.
 
 ### RTL freeze
 
@@ -21,6 +24,7 @@ The RTL is frozen at commit `dcd3367` (the last change to `rtl/` and `design.jso
 Later RTL changes need a reason from a report, a review or a failing test.
 The outline at freeze, from `run5` (`make check-floorplan`, which measures the utilization of standard cells and macros over the core at the floorplan): die 2,687.52 x 1,689.66 um, core 2,667.36 x 1,666.98 um (1.600:1, long side west to east), 47.92% utilization at the floorplan, 54% after placement repair and 58% after the clock tree (`report_design_area`).
 With the synthesis hook, which keeps 37 more registers, `run7`'s outline came out at die 2,669.28 x 1,678.32 um and core 2,649.12 x 1,655.64 um (1.600:1), 48.07% at the floorplan and 58% final.
+That outline is now fixed: the floorplan script holds it as figures, the locked limits hold it as goals on die area and core aspect, and `make check-floorplan` fails if the netlist fills it more than one point from 48%.
 
 ### Known weaknesses
 
@@ -29,22 +33,21 @@ Each is written down where it belongs:
 - The design is about three times the planned 34,000 cells (`doc/plan.rst`, Size), and close to the sign-off's size bar.
 - P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (`doc/plan.rst`, Pipeline and latency).
 - The scan chains hold up to 599 of their 600 flops in `run7` (9,584 flops in 17 chains), so a few more flops need another chain and two more scan ports.
-- Two mutants survive (the syndrome unit's span counter bit 0 and the FCS unit's end flag); by reasoning, neither can show at the ports, but that is not proved.
+- Two mutants survive the sign-off's mutant check (the syndrome unit's span counter bit 0 and the FCS unit's end flag), because its own proof gives no answer on them. Formal checks of our own (`make mutants-formal`, `runs/mutants.rst`) prove each mutated unit equivalent to the original, from a zero start and with three parts of the management unit cut out.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
 - The resizer judges the nets it changes by placement estimates, while nets that cross an SRAM row are routed up to 3.6 times longer; the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). Its thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived.
-- The clock tree leaves a group of leaves near the west edge 0.65 to 0.85 ns behind the mean on placement estimates, at the far end of a 0.36 pF branch, and three port registers there missed the sign-off's 0.5 ns window by 48 ps in `run7`'s first sign-off. The second ECO round moves such registers to a new leaf fed through a chain of seven `sg13g2_buf_2` from a balance chain 200 um away; that wire delays the `u_align/u_cg_in` gate's registers by about 0.16 ns (`runs/run7.rst`). The tree stage itself does not prevent it.
-- The clock tree builder hangs a few registers on upper tree nets beside the leaf buffers; the routed ECO gives each register clock pin slower than 0.16 ns at the slow corner a leaf buffer of its own (9 in `run7`).
+- In `run7` the clock tree left a group of leaves near the west edge 0.65 to 0.85 ns behind the mean, and registers on upper tree nets, which the routed ECO patched with new clock leaves. The current tree stage prevents both (`runs/run8.rst`), with the tree builder's insertion-delay balancing off; the group balancing that takes its place put about 3,000 `sg13g2_buf_2` into the tree on `run8`'s first tree, against 515 in `run7`.
 - Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`).
-- The SRAM branch leads the register tree by about 1.26 ns at the slow corner, more than the planned 1.0 ns, because the fast-corner lead (0.494 ns in `run7`) must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
-  That figure is the tree stage's, on placement estimates. On the final databases with the sign-off's extraction, one corner to a session, the lead reads 1.238 ns (slow) and 0.429 ns (fast) in revision A and 1.277 ns and 0.439 ns in revision B, so the fast lead ends below the planned 0.45 ns. SRAM input hold still passes the sign-off's slack check at every corner in both revisions.
+- The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
+  On `run7`'s A final database with its extraction, `make sram-lead` reads 1.221 ns (slow) and 0.437 ns (fast), so the fast lead ends below 0.45 ns and the check fails there; SRAM input hold still passed the sign-off at every corner. The tree stage now aims at 0.50 ns; `run8` has not yet reached its final database.
 - Revision B takes four ECO rounds where A took two: three that repair what the flow's extraction reads over a limit, and a last one for what lies within 5% of one, since after the third round the flow's violator report left out an SRAM output 0.4 fF over its load limit. The 5% was chosen, not derived.
 - The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split, and two of those splits were the pins over 0.8 ns after the second round.
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of its 31,095 compare points (the solvers' `b_delta` registers among them) rest on 20,000 random cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI runs the timing-driven global placement of the full design, about 40 of its 60 minutes, against the aim of 20.
+- CI now places without timing (`GPL_MODE=wirelength`, 6.4 minutes at four threads against about 40 timing-driven). A clean clone of commit `7a04ea3` passed all seven CI steps in 1,719 s (29 minutes) at three threads, beside a twelve-thread flow run on the same machine; it has not been timed on an idle machine, and the mutant proofs were added to CI after it.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
-- The timing models of the hand-off views were not compared with the flat timing.
+- `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run7` the derate was worth up to 0.346 ns of input setup at the slow corner, which the chip must apply itself). On `run7` every figure agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 
 ## Targets and results
 
@@ -64,7 +67,7 @@ Each is written down where it belongs:
 | static IR drop | 3% per rail | 0.153% (1.835 mV) at 151.9 mW of workload power, fed over all TopMetal1 block pins | `run7`, final sign-off run |
 | size | about 34,000 cells planned | 99,987 cells, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,584 registers | synthesis of `run7` (sign-off size check) |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 (two survivors that no port can show, by reasoning) | sign-off mutant check |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20; the two survivors proved equivalent by `make mutants-formal` | sign-off mutant check, `runs/mutants.rst` |
 | RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, final sign-off run |
 | gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, final sign-off run |
 
@@ -87,6 +90,7 @@ Each is written down where it belongs:
 - `doc/plan.rst`: the specification, with the line format, the pipeline and latency table, the cell budget, the lock rules, clocking and the floorplan.
 - `doc/interface.rst`: ports, registers, management frames, MPCP time and resets, as seen from outside.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
+- `doc/integration.rst`: what the chip team needs to place, connect, time and test the block (figures of `run7`).
 - `runs/README.rst`: the table of runs and their records.
 
 ## Building
@@ -104,13 +108,16 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make congestion` | global-route estimate of the placed design with the routing settings |
 | `make cts` | clock trees with group balancing and the early SRAM branch, setup and hold repair |
 | `make route` | SRAM antenna diodes, global routing (stops on overflow), repair, antenna repair, detailed routing |
-| `make eco` | two routed ECO rounds: each extracts the routed database at the slow and fast extraction corners, places buffers and clock leaves by rule from the extracted figures, repairs transition, load, setup and hold, and routes only the changed nets again; the first round's final database is the second round's input |
+| `make eco` | two routed ECO rounds: each extracts the routed database at the slow and fast extraction corners, places buffers by rule from the extracted figures, repairs transition, load, setup and hold, and routes only the changed nets again; the first round's final database is the second round's input |
 | `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast corners, netlist, SPEF and SDC |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at the slow, typical and fast corners (one session a corner), netlist, SPEF (nominal, slow, fast) and SDC |
+| `make check-views`, `make check-views-b` | the project's own comparison of each Liberty view with the flat timing of its final database at the same corner (5% or 20 ps), and of the LEF pins with the GDS pin shapes |
 | `make eco-b` | revision B: the hold and transition ECO on the final database (`eco/`), in four rounds, with its final database and GDS |
 | `make views-b` | revision B's hand-off views |
-| `make signoff` | the whole `signoff run` (with `--record`) and the project's own checks on the final databases of revisions A and B; DRC runs the kit's main rule set, as at a release |
+| `make signoff` | the whole `signoff run` (with `--record`) of revisions A and B side by side, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-b` | revision B's part of `make signoff`: `signoff run signoff/dsrx_b.toml`, `make check-eco`, the floorplan check and the scan shift on B's final database |
+| `make sram-lead` | the SRAM clock branch's lead on a final database with its extraction, one corner a session; fails under 0.45 ns at the fast corner |
+| `make mutants-formal` | formal proofs that the two mutants the sign-off leaves alive are equivalent to the original |
 | `make check-eco` | the project's own check of revision B against A: instances touched (at most 4%), hold buffer area (under 8% of the standard-cell area), macros and flops unmoved |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
 | `make early` | `signoff run signoff/dsrx.toml --early` on the placed database |
@@ -118,10 +125,11 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make xcheck` | Icarus four-state simulation: no control output unknown after either reset |
 | `make scan-shift` | shift simulation through every scan chain of the placed or final netlist |
 
-`BUILD=build/<run>` chooses the build folder (default `build/flow`) and `THREADS` the thread count (default 8); each stage reruns only when the content of its inputs has changed.
+`BUILD=build/<run>` chooses the build folder (default `build/flow`) and `THREADS` the thread count (pinned at 12, since runs repeat exactly only at one count); each stage reruns only when the content of its inputs has changed.
+`GPL_MODE=wirelength` places without timing, as CI does.
 `scripts/congestion_map.py` draws the congestion map of a global-route report over the macros.
 
 The test command is `bash .ci/run`, which CI runs on every landing.
-It runs the model self-check, the unit tests, the sign-off of sources, bench, coverage and mutants, the flow through global placement, the floorplan check and the early sign-off on the placed database.
+It runs the model self-check, the four-state reset check, the sign-off of sources, bench, coverage and mutants, the mutant proofs, the flow through a global placement without timing, the floorplan check, the scan shift and the early sign-off on the placed database.
 
 The design is flat, so flat timing across a hierarchy does not apply.
