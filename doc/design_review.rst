@@ -35,8 +35,8 @@ First review
    * - R4
      - serious
      - SRAM input hold is up to 1.06 ns at the slow corner, so a 0.5 ns early SRAM clock branch misses hold.
-     - The SRAM clock branch leads the register tree by about 1.0 ns at the slow corner and at least 0.45 ns at the fast corner.
-     - post-CTS hold at the SRAM pins at slow and fast corners in ``runs/run3.rst`` (lead 1.360 / 0.470 ns, hold +0.133 / +0.047 ns after repair), ``runs/run4.rst`` (lead 1.253 / 0.493 ns, hold +0.065 / +0.056 ns) ``runs/run6.rst`` (lead 1.232 / 0.476 ns, hold +0.173 / +0.053 ns) and ``runs/run7.rst`` (lead 1.263 / 0.494 ns, hold +0.090 / +0.051 ns); sign-off hold of ``run6`` and ``run7`` met at every corner; on ``run7``'s final databases with the sign-off's extraction the lead reads 1.238 / 0.429 ns in revision A and 1.277 / 0.439 ns in revision B (``runs/run7_b.rst``), below the planned 0.45 ns at the fast corner, with SRAM hold still met
+     - The SRAM clock branch leads the register tree by about 1.0 ns at the slow corner and at least 0.45 ns at the fast corner, judged on the final database with its extraction; the tree stage aims at 0.50 ns on estimates.
+     - post-CTS hold at the SRAM pins at slow and fast corners in ``runs/run3.rst`` (lead 1.360 / 0.470 ns, hold +0.133 / +0.047 ns after repair), ``runs/run4.rst`` (lead 1.253 / 0.493 ns, hold +0.065 / +0.056 ns) ``runs/run6.rst`` (lead 1.232 / 0.476 ns, hold +0.173 / +0.053 ns) and ``runs/run7.rst`` (lead 1.263 / 0.494 ns, hold +0.090 / +0.051 ns); sign-off hold of ``run6`` and ``run7`` met at every corner; on ``run7``'s final databases with the sign-off's extraction the lead reads 1.238 / 0.429 ns in revision A and 1.277 / 0.439 ns in revision B (``runs/run7_b.rst``), below the planned 0.45 ns at the fast corner, with SRAM hold still met; ``make sram-lead`` reads 1.221 / 0.437 ns on ``run7`` A and fails there, and ``run8`` has not reached its final database
    * - R5
      - serious
      - Counted from multipliers and XOR terms the units need about 45,000 cells, not 34,000.
