@@ -8,6 +8,7 @@ What the ports do is specified in the interface document (*motmot-dsrx interface
 
 Every measured figure below comes from ``run7``, the signed-off run, on its final databases (``build/run7/final.odb`` for revision A, ``build/run7/b/final.odb`` for revision B).
 The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title, so that they can be replaced together when a later run is signed off.
+The current flow (``run8``, not yet signed off) differs at the clock pin: the tree stage puts an ``sg13g2_buf_16`` beside the ``clk_core`` pin in revision A, so both revisions will present the small pin load that only B shows below, and the insertion delays will change with the new tree.
 
 Outline and placement
 ---------------------
