@@ -103,6 +103,16 @@ Hold is not judged before the clock tree.
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,589,598 with macros, 59% final
 
+   * - ``run8``
+     - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads
+     - under way (see record)
+     - +0.031 placed, +0.039 after the tree
+     - 0.000 placed, 0.000 after the tree
+     - +0.049 after the tree (fast)
+     - see record
+     - see record
+     - 2,569,218 with macros, 59% after the tree
+
 Records
 -------
 
@@ -117,3 +127,5 @@ Records
    run6
    run7
    run7_b
+   run8
+   mutants

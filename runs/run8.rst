@@ -1,0 +1,116 @@
+run8: closure at its causes, from a clean checkout at 12 threads
+================================================================
+
+This run is ``make signoff BUILD=build/run8`` in a clean clone of the repository (``/work/run8``, its build folder on the cache disk), at the 12 threads that the Makefile now pins.
+It is the first run of the flow in which the outline is fixed, the estimates use wire figures fitted to the extraction, and the clock tree is built whole in the tree stage, so that neither routed ECO touches the clock.
+The record is not finished: the run has not yet reached its final databases, and nothing of it is signed off.
+
+How the run went
+----------------
+
+``make signoff`` started on commit ``7dbac1b`` and built synthesis, the floorplan stages, global placement, repair, detailed placement, the tree, global and detailed routing and the extraction without a hand step.
+The first routed ECO round then stopped in its SRAM clock-leaf rule::
+
+    Error: 13_eco.tcl, 135 13_eco: SRAM clock net clknet_2_1_1_clk_sram keeps 2 loads
+
+The new trunk repeaters had split a long SRAM leaf net, so that net fed two repeaters towards other macros as well as its own SRAM, and the rule expected SRAM pins only.
+That rule was itself a clock patch on the routed database, so it moved into the tree stage, which now gives each SRAM a clock leaf beside its pins before the trunk repeaters go in (``5da81ba``).
+Its first two versions stopped at once, on a dummy load of the tree builder and then on a wire-repair buffer that an SRAM leaf net also feeds (``41a9a63``, ``38db845``), and a count of leaves that took no account of a two-port macro whose clock pins sat on two leaf nets (``ebcf683``).
+After each fix the clone was brought to the new commit (``git pull``, a fast-forward with no local change) and the same ``make signoff BUILD=build/run8`` was started again.
+The stamps hash the content of each stage's inputs, so ``make`` kept synthesis and stages ``01_floorplan`` to ``09_dpl`` from the first start and rebuilt from ``10_cts``; no database was edited or touched by hand.
+
+Outline
+-------
+
+``flow/01_floorplan.tcl`` now holds the die (2,669.28 x 1,678.32 um) and core (2,649.12 x 1,655.64 um) as figures, which are ``run7``'s, and the run's floorplan log reads::
+
+    floorplan: cells 1404356 um2, macros 704046 um2
+    floorplan: core 2649.12 x 1655.64 um (4385989 um2), die 2669.28 x 1678.32 um
+    floorplan: utilization 48.07%, aspect 1.600
+
+The die and core boxes are exactly ``run7``'s (compared in the database).
+
+Wire estimates
+--------------
+
+A reading of ``run7``'s databases showed that most of the loss of setup from the tree to the extraction was not nets going round the SRAMs.
+Of the 1,140 nets on the 100 worst extracted paths, 1,079 cross no SRAM row and route at 1.01 times their estimate; 19 run over twice their estimate, all from the canyon to logic north of the inner row (``scripts/detours.tcl``).
+The loss was in the wire figures: on long single-layer nets the extraction reads 0.210 fF/um on Metal5 at the slow corner, placement estimates 0.171 and the global-route estimate 0.092, because the kit's figure for Metal5 is 0.086 fF/um and no estimate carried the slow corner's factor of 1.12.
+``flow/wire_rc.tcl`` now holds per-layer figures fitted to ``run7``'s nominal extraction of its routed database (two-pin nets over 100 um with nine tenths of their length on one layer) and placement-estimate figures from all 82,489 signal and 1,520 clock nets, scaled by 1.12 and 0.88 to the slow and fast corners as the extraction is.
+
+``scripts/correlation.tcl`` compares the setup slack of the 100 worst endpoints of the extraction (slow corner, ``func``) with the same endpoints on the estimate.
+The difference is extracted minus estimated slack.
+
+.. list-table:: Estimate against extraction on the 100 worst endpoints
+   :header-rows: 1
+
+   * - estimate
+     - wire figures
+     - mean difference (ns)
+     - worst difference (ns)
+     - correlation
+   * - ``run7`` after the tree, placement
+     - kit
+     - -0.561
+     - -1.134
+     - 0.03
+   * - ``run7`` after global-route repair
+     - kit
+     - -0.459
+     - -1.529
+     - -0.10
+   * - ``run7`` after global-route repair, estimated again
+     - fitted
+     - +0.085
+     - -0.623
+     - 0.20
+
+Clock tree
+----------
+
+The tree builder now runs with its own insertion-delay balancing off, and the tree stage then builds, in order: a clock leaf beside each SRAM, a ``sg13g2_buf_16`` beside the ``clk_core`` pin, a repeater every 400 um on any clock load further than that from its driver, a leaf buffer for each group of registers that the builder left on a net that also drives tree buffers, and the fanout split, group balancing and SRAM lead of ``run7``'s flow.
+The stage ends with an error if a register stays on an upper tree net or a clock edge exceeds 0.8 ns.
+From the stage's log::
+
+    10_cts: 13 SRAM clock leaf buffers beside the macros
+    10_cts: root buffer clk_core_root32359 beside the clock port drives 2 loads
+    10_cts: 71 trunk repeaters on clock loads over 400 um from their driver
+    10_cts: 45 leaf buffers for registers on upper tree nets
+    10_cts: 54 buffers split clock drivers to at most 8 loads
+    10_cts: balance round 0, 281 groups, mean arrivals 2.339 to 3.803 ns
+    10_cts: register mean 3.775 / 1.546 ns, latest SRAM 2.437 / 1.006 ns, lead 1.338 / 0.540 ns (late slow / early fast)
+    10_cts: slowest clock edge 0.251 ns at clkbuf_0_clk_ref/A, longest driver to load 408 um on clk_core_root32341
+    10_cts: clk_core port registers 338, mean clock arrival 3.777 ns, furthest +0.161 ns (u_los/valid_words[1]$_DFFE_PN0P_)
+
+.. list-table:: Tree stage, slow corner on placement estimates
+   :header-rows: 1
+
+   * - figure
+     - ``run7``
+     - ``run8``
+   * - slowest clock edge
+     - 1.10 ns at ``clkbuf_0_clk_core/A`` (the port's 1.26 mm net)
+     - 0.251 ns at ``clkbuf_0_clk_ref/A``
+   * - longest clock wire, driver to load
+     - 1.3 mm (``net30107``, the west-edge leaves)
+     - 408 um
+   * - port registers, furthest from the mean
+     - +0.81 ns (``u_los/valid_words[1]``, four beyond 0.5 ns)
+     - +0.161 ns
+   * - registers on nets that also drive tree buffers
+     - 54
+     - 0 (45 leaf buffers added)
+   * - balance and lead buffers
+     - 522 (107 groups)
+     - 3,000 (281 groups)
+   * - register mean arrival after repair, late slow / early fast
+     - 4.233 / 1.922 ns
+     - 3.877 / 1.572 ns
+   * - SRAM lead, slow / fast, after repair
+     - 1.263 / 0.494 ns
+     - 1.432 / 0.563 ns
+   * - worst setup / hold after the stage
+     - -0.071 / +0.044 ns
+     - +0.039 / +0.049 ns
+
+The cost of switching the builder's insertion delay off is in the balancing: the gated subtrees are now evened out by chains of ``sg13g2_buf_2`` at their entries, about 3,000 of them, where the builder had strung eleven ``sg13g2_buf_16`` ahead of the register tree.
