@@ -114,3 +114,10 @@ From the stage's log::
      - +0.039 / +0.049 ns
 
 The cost of switching the builder's insertion delay off is in the balancing: the gated subtrees are now evened out by chains of ``sg13g2_buf_2`` at their entries, about 3,000 of them, where the builder had strung eleven ``sg13g2_buf_16`` ahead of the register tree.
+
+Global route
+------------
+
+The stage ended with no overflow and 10.07 m of global-route wire.
+With the fitted figures the global-route estimate read -2.432 ns of setup (-101.0 ns in all) before repair, against -1.902 ns in ``run7`` with the kit's figures, and repair ended at -0.231 ns worst and -1.145 ns total (``run7``: -0.505 and -1.061), with hold at +0.033 ns after antenna repair (``run7``: -0.081).
+One rebuffer chain of eight cells in ``u_chien`` was left in place, as the stage only reports them once the design is routed globally.
