@@ -45,7 +45,7 @@ Each is written down where it belongs:
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of its 31,095 compare points (the solvers' `b_delta` registers among them) rest on 20,000 random cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI now places without timing (`GPL_MODE=wirelength`, 6.4 minutes at four threads against about 40 timing-driven). A clean clone of commit `7a04ea3` passed all seven CI steps in 1,719 s (29 minutes) at three threads, beside a twelve-thread flow run on the same machine; it has not been timed on an idle machine, and the mutant proofs were added to CI after it.
+- CI now places without timing (`GPL_MODE=wirelength`, 6.4 minutes at four threads against about 40 timing-driven). A clean clone of commit `fc1386a` passed all eight CI steps in 1,789 s (30 minutes) at three threads, beside a twelve-thread flow run on the same machine; it has not been timed on an idle machine at the default thread count.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
 - `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run7` the derate was worth up to 0.346 ns of input setup at the slow corner, which the chip must apply itself). On `run7` every figure agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 
