@@ -64,6 +64,19 @@ The difference is extracted minus estimated slack.
      - +0.085
      - -0.623
      - 0.20
+   * - ``run8`` after the tree, placement
+     - fitted
+     - -0.324
+     - -1.008
+     - 0.22
+   * - ``run8`` after global-route repair
+     - fitted
+     - -0.019
+     - -0.339
+     - 0.32
+
+The third row re-estimates ``run7``'s own global-routed database, so it isolates the wire figures.
+The global-route estimate now matches the extraction on average; the placement estimate still reads the worst endpoints 0.32 ns better than the extraction, of which about 0.3 ns is the launching clock arriving later on the extracted tree.
 
 Clock tree
 ----------
@@ -121,3 +134,68 @@ Global route
 The stage ended with no overflow and 10.07 m of global-route wire.
 With the fitted figures the global-route estimate read -2.432 ns of setup (-101.0 ns in all) before repair, against -1.902 ns in ``run7`` with the kit's figures, and repair ended at -0.231 ns worst and -1.145 ns total (``run7``: -0.505 and -1.061), with hold at +0.033 ns after antenna repair (``run7``: -0.081).
 One rebuffer chain of eight cells in ``u_chien`` was left in place, as the stage only reports them once the design is routed globally.
+
+Detailed routing and extraction
+-------------------------------
+
+Detailed routing ended with no violation and no antenna violation after its first pass, on 8.01 m of wire and 848,160 vias.
+The first ECO round reads the extraction before any change::
+
+    13_eco: routed, extracted
+    worst slack max -0.222
+    tns max -1.230
+    worst slack min 0.019
+    13_eco: 0 register clock pins over 0.16 ns at the slow corner, worst 0.130 ns at u_cwbuf/g_entry[0].entry[88]$_DFF_P_/CLK
+    13_eco: 15 drivers over a limit, 102 slow drivers on 23 paths within 0.1 ns
+
+.. list-table:: Setup before and after the routed database, slow corner in ``func``
+   :header-rows: 1
+
+   * - point
+     - ``run7`` worst / total (ns)
+     - ``run8`` worst / total (ns)
+   * - after the tree, placement estimate
+     - -0.071 / -0.155
+     - +0.039 / 0.000
+   * - after global-route repair, global-route estimate
+     - -0.505 / -1.061
+     - -0.231 / -1.145
+   * - routed and extracted, before the ECO
+     - -0.632 / -18.636
+     - -0.222 / -1.230
+   * - register clock pins over 0.16 ns, routed
+     - 9 (given leaves by the ECO)
+     - 0
+
+Stage times
+-----------
+
+Each stage's time is taken from the modification times of the logs and databases, which ``make`` writes one after the other, at 12 threads on a machine that also ran a CI clone at three threads for part of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 7
+   * - ``01_floorplan`` to ``06_pdn``
+     - 1
+   * - ``07_gpl``, timing-driven
+     - 37
+   * - ``08_repair`` and ``09_dpl``
+     - 2
+   * - ``10_cts``
+     - 11
+   * - ``11_grt``
+     - 10
+   * - ``12_drt``
+     - 61 (58 at the first start, with one antenna round)
+   * - extraction for the ECO
+     - 3
+
+Still to come
+-------------
+
+At the time of this record the run was in its first routed ECO round.
+The routed ECO rounds, the final database, revision B's four rounds and both sign-off runs have not run yet, so there is no sign-off verdict, no final SRAM lead (``make sram-lead``) and no layout picture of ``run8``.
