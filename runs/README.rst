@@ -105,12 +105,12 @@ Hold is not judged before the clock tree.
 
    * - ``run8``
      - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads
-     - under way (see record)
-     - +0.031 placed, +0.039 after the tree
-     - 0.000 placed, 0.000 after the tree
-     - +0.049 after the tree (fast)
-     - see record
-     - see record
+     - first routed ECO round, under way (see record)
+     - +0.031 placed, +0.039 after the tree, -0.231 after global-route repair, -0.222 extracted before the ECO
+     - 0.000 placed, 0.000 after the tree, -1.145 after global-route repair, -1.230 before the ECO
+     - +0.049 after the tree (fast), +0.019 extracted before the ECO
+     - 0 at global route
+     - 0 router violations after detailed routing
      - 2,569,218 with macros, 59% after the tree
 
 Records

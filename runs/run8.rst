@@ -166,6 +166,9 @@ The first ECO round reads the extraction before any change::
    * - register clock pins over 0.16 ns, routed
      - 9 (given leaves by the ECO)
      - 0
+   * - drivers over a limit, and slow drivers on paths within 0.1 ns, routed
+     - 62, and 390 on 207 paths
+     - 15, and 102 on 23 paths
 
 Stage times
 -----------
