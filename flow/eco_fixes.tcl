@@ -89,6 +89,7 @@ proc eco_buffer_drivers {stage drivers} {
     set inserted 0
     set resized 0
     set index 0
+    set small {}
     dict for {name reason} $drivers {
         set iterm [eco_iterm [get_pins $name]]
         set inst [$iterm getInst]
@@ -125,8 +126,7 @@ proc eco_buffer_drivers {stage drivers} {
             }
             set cell sg13g2_buf_4
         } elseif {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
-            replace_cell [get_cells [$inst getName]] sg13g2_buf_8
-            incr resized
+            lappend small [$inst getName]
             continue
         } elseif {[regexp {^sg13g2_buf_(8|16)$} $master]} {
             set x [expr {($x + $lx) / 2.0}]
@@ -138,6 +138,13 @@ proc eco_buffer_drivers {stage drivers} {
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
             -buffer_name $buffer_name -net_name $buffer_name
         incr inserted
+    }
+
+    # Small buffers are sized up after every insertion, since an insertion on
+    # extracted nets after replace_cell stops with EST-0104 (run8).
+    foreach name $small {
+        replace_cell [get_cells $name] sg13g2_buf_8
+        incr resized
     }
     puts "$stage: [dict size $drivers] drivers: $inserted buffers inserted, $resized buffers sized up"
 }
