@@ -16,6 +16,7 @@ The first routed ECO round then stopped in its SRAM clock-leaf rule::
 The new trunk repeaters had split a long SRAM leaf net, so that net fed two repeaters towards other macros as well as its own SRAM, and the rule expected SRAM pins only.
 That rule was itself a clock patch on the routed database, so it moved into the tree stage, which now gives each SRAM a clock leaf beside its pins before the trunk repeaters go in (``5da81ba``).
 Its first two versions stopped at once, on a dummy load of the tree builder and then on a wire-repair buffer that an SRAM leaf net also feeds (``41a9a63``, ``38db845``), and a count of leaves that took no account of a two-port macro whose clock pins sat on two leaf nets (``ebcf683``).
+The first ECO round then stopped once more, in its rule-placed buffers, with ``EST-0104`` (inconsistent parasitics state): an insertion on extracted nets had followed a ``replace_cell``, so small drivers are now sized up after every insertion (``63d07f7``).
 After each fix the clone was brought to the new commit (``git pull``, a fast-forward with no local change) and the same ``make signoff BUILD=build/run8`` was started again.
 The stamps hash the content of each stage's inputs, so ``make`` kept synthesis and stages ``01_floorplan`` to ``09_dpl`` from the first start and rebuilt from ``10_cts``; no database was edited or touched by hand.
 
@@ -170,6 +171,8 @@ The first ECO round reads the extraction before any change::
      - 62, and 390 on 207 paths
      - 15, and 102 on 23 paths
 
+The first round, started again, buffered 79 drivers and sized up 36 by rule, which took setup to +0.064 ns; after the resizer's repairs it read +0.033 ns setup and +0.031 ns hold on placement estimates for the changed nets, with 226 cells new, resized or moved and 292 nets to route again.
+
 Stage times
 -----------
 
@@ -200,5 +203,5 @@ Each stage's time is taken from the modification times of the logs and databases
 Still to come
 -------------
 
-At the time of this record the run was in its first routed ECO round.
+At the time of this record the run was routing the first ECO round's nets again.
 The routed ECO rounds, the final database, revision B's four rounds and both sign-off runs have not run yet, so there is no sign-off verdict, no final SRAM lead (``make sram-lead``) and no layout picture of ``run8``.
