@@ -171,7 +171,7 @@ The first ECO round reads the extraction before any change::
      - 62, and 390 on 207 paths
      - 15, and 102 on 23 paths
 
-The first round, started again, buffered 79 drivers and sized up 36 by rule, which took setup to +0.064 ns; after the resizer's repairs it read +0.033 ns setup and +0.031 ns hold on placement estimates for the changed nets, with 226 cells new, resized or moved and 292 nets to route again.
+The first round, started again, buffered 79 drivers and sized up 36 by rule, which took setup to +0.064 ns; after the resizer's repairs it read +0.033 ns setup and +0.031 ns hold on placement estimates for the changed nets, with 226 cells new, resized or moved and 292 nets to route again (``run7``'s first round: 653 cells and 854 nets).
 
 Stage times
 -----------
