@@ -28,3 +28,42 @@ check-views:
 
 check-views-b:
 	$(call check_views_steps,$(VIEWS_B_DIR),$(BUILD)/b/final.odb,flow/dsrx_func.sdc eco/dsrx_b.sdc,$(VIEWS_CHECK_OUT)/b)
+
+# Everything chip integration receives, from one run's final databases: the
+# views of each revision, the view checks, the SRAM clock lead and the figures
+# of the integration notes at every corner (logs in $(BUILD)/handoff). A's part
+# can run while B's ECO rounds are still going. Every step runs, and the
+# target fails if any of them failed.
+.PHONY: handoff handoff-a handoff-b
+HANDOFF_DIR ?= $(BUILD)/handoff
+B_LEAD = LEAD_DB=$(BUILD)/b/final.odb LEAD_PREFIX=$(B_LAST) LEAD_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc"
+
+# $(1) revision letter, $(2) views target, $(3) view check target,
+# $(4) sram-lead settings, $(5) database, $(6) extraction prefix, $(7) SDC files
+define handoff_steps
+	@mkdir -p $(HANDOFF_DIR); failed=""; \
+	$(MAKE) --no-print-directory $(2) > $(HANDOFF_DIR)/views_$(1).log 2>&1 || failed="$$failed $(2)"; \
+	$(MAKE) --no-print-directory $(3) > $(HANDOFF_DIR)/check_views_$(1).log 2>&1 || failed="$$failed $(3)"; \
+	$(MAKE) --no-print-directory sram-lead $(4) > $(HANDOFF_DIR)/sram_lead_$(1).log 2>&1 || failed="$$failed sram-lead"; \
+	for corner in slow typ fast; do \
+		FIGURES_CORNER=$$corner FIGURES_DB=$(5) FIGURES_SPEF=$(6) FIGURES_SDC="$(7)" \
+			openroad -no_init -exit -threads 2 scripts/integration_figures.tcl \
+			> $(HANDOFF_DIR)/figures_$(1)_$$corner.log 2>&1 || failed="$$failed figures-$$corner"; \
+	done; \
+	tail -n 2 $(HANDOFF_DIR)/check_views_$(1).log $(HANDOFF_DIR)/sram_lead_$(1).log; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+	echo "$@: every step passed, logs in $(HANDOFF_DIR)"
+endef
+
+handoff-a: $(BUILD)/final.odb $(BUILD)/final.gds
+	$(call handoff_steps,a,views,check-views,,$(BUILD)/final.odb,$(BUILD)/results/final,flow/dsrx_func.sdc)
+
+handoff-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
+	$(call handoff_steps,b,views-b,check-views-b,$(B_LEAD),$(BUILD)/b/final.odb,$(B_LAST),flow/dsrx_func.sdc eco/dsrx_b.sdc)
+
+handoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-a || failed="$$failed handoff-a"; \
+	$(MAKE) --no-print-directory handoff-b || failed="$$failed handoff-b"; \
+	if [ -n "$$failed" ]; then echo "make handoff: failed:$$failed"; exit 1; fi; \
+	echo "make handoff: every step passed"

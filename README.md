@@ -112,6 +112,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make final` | fill, the final database, netlist, DEF, SPEF at both extraction corners and the GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at the slow, typical and fast corners (one session a corner), netlist, SPEF (nominal, slow, fast) and SDC |
 | `make check-views`, `make check-views-b` | the project's own comparison of each Liberty view with the flat timing of its final database at the same corner (5% or 20 ps), and of the LEF pins with the GDS pin shapes |
+| `make handoff` | everything chip integration receives from one run: `make views` and `make views-b`, both view checks, `make sram-lead` on both final databases and the figures of `doc/integration.rst` at every corner, logs in `$(BUILD)/handoff` (`handoff-a` and `handoff-b` for one revision) |
 | `make eco-b` | revision B: the hold and transition ECO on the final database (`eco/`), in four rounds, with its final database and GDS |
 | `make views-b` | revision B's hand-off views |
 | `make signoff` | the whole `signoff run` (with `--record`) of revisions A and B side by side, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release; `SIGNOFF_FLAGS=--release` applies the release bars |
