@@ -39,11 +39,14 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 B_LEAD = LEAD_DB=$(BUILD)/b/final.odb LEAD_PREFIX=$(B_LAST) LEAD_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc"
 
 # $(1) revision letter, $(2) views target, $(3) view check target,
-# $(4) sram-lead settings, $(5) database, $(6) extraction prefix, $(7) SDC files
+# $(4) sram-lead settings, $(5) database, $(6) extraction prefix, $(7) SDC files,
+# $(8) views folder
 define handoff_steps
 	@mkdir -p $(HANDOFF_DIR); failed=""; \
 	$(MAKE) --no-print-directory $(2) > $(HANDOFF_DIR)/views_$(1).log 2>&1 || failed="$$failed $(2)"; \
 	$(MAKE) --no-print-directory $(3) > $(HANDOFF_DIR)/check_views_$(1).log 2>&1 || failed="$$failed $(3)"; \
+	$(PYTHON_EXE) scripts/gds_margins.py --gds $(8)/dsrx.gds --lef $(8)/dsrx.lef \
+		> $(HANDOFF_DIR)/margins_$(1).log 2>&1 || failed="$$failed margins"; \
 	$(MAKE) --no-print-directory sram-lead $(4) > $(HANDOFF_DIR)/sram_lead_$(1).log 2>&1 || failed="$$failed sram-lead"; \
 	for corner in slow typ fast; do \
 		FIGURES_CORNER=$$corner FIGURES_DB=$(5) FIGURES_SPEF=$(6) FIGURES_SDC="$(7)" \
@@ -51,15 +54,16 @@ define handoff_steps
 			> $(HANDOFF_DIR)/figures_$(1)_$$corner.log 2>&1 || failed="$$failed figures-$$corner"; \
 	done; \
 	tail -n 2 $(HANDOFF_DIR)/check_views_$(1).log $(HANDOFF_DIR)/sram_lead_$(1).log; \
+	cat $(HANDOFF_DIR)/margins_$(1).log; \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
 	echo "$@: every step passed, logs in $(HANDOFF_DIR)"
 endef
 
 handoff-a: $(BUILD)/final.odb $(BUILD)/final.gds
-	$(call handoff_steps,a,views,check-views,,$(BUILD)/final.odb,$(BUILD)/results/final,flow/dsrx_func.sdc)
+	$(call handoff_steps,a,views,check-views,,$(BUILD)/final.odb,$(BUILD)/results/final,flow/dsrx_func.sdc,$(VIEWS_DIR))
 
 handoff-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
-	$(call handoff_steps,b,views-b,check-views-b,$(B_LEAD),$(BUILD)/b/final.odb,$(B_LAST),flow/dsrx_func.sdc eco/dsrx_b.sdc)
+	$(call handoff_steps,b,views-b,check-views-b,$(B_LEAD),$(BUILD)/b/final.odb,$(B_LAST),flow/dsrx_func.sdc eco/dsrx_b.sdc,$(VIEWS_B_DIR))
 
 handoff:
 	@failed=""; \
