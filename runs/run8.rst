@@ -173,6 +173,41 @@ The first ECO round reads the extraction before any change::
 
 The first round, started again, buffered 79 drivers and sized up 36 by rule, which took setup to +0.064 ns; after the resizer's repairs it read +0.033 ns setup and +0.031 ns hold on placement estimates for the changed nets, with 226 cells new, resized or moved and 292 nets to route again (``run7``'s first round: 653 cells and 854 nets).
 
+Routed ECO rounds and the final database
+----------------------------------------
+
+The first round, started again on commit ``7198150`` (which differs from ``63d07f7`` only in documents), routed its 292 nets with no violation.
+Its final database, extracted at the slow corner, read -0.164 ns worst and -0.201 ns total setup (``14_final``), where the estimate after the round had read +0.033 ns: the changed nets, on global-route wires, had read -0.548 ns before they were routed in detail.
+The second round found 3 drivers over a limit (one ``scan_en`` buffer input at 1.28 ns against 1.2) and 27 slow drivers on 15 paths within 0.1 ns of missing, buffered 19 and sized up 11 by rule (+0.110 ns), and changed 34 cells and 42 nets, which routed with no violation.
+
+.. list-table:: The routed ECO rounds, slow corner in ``func``, the flow's own extraction
+   :header-rows: 1
+
+   * - point
+     - ``run7`` worst / total (ns)
+     - ``run8`` worst / total (ns)
+   * - extracted before the first round
+     - -0.632 / -18.636
+     - -0.222 / -1.230
+   * - first round: drivers buffered or sized up by rule
+     - 440
+     - 115 (79 buffered, 36 sized up)
+   * - first round: cells new, resized or moved; nets routed again
+     - 653; 854
+     - 226; 292
+   * - extracted after the first round, worst setup
+     - -0.031 (one endpoint)
+     - -0.164 (total -0.201)
+   * - second round: drivers by rule; cells; nets
+     - 30; 56; 69 (with four port registers moved to a new clock leaf)
+     - 30; 34; 42
+   * - final database (``16_final``), setup / hold
+     - +0.056 / +0.031
+     - +0.104 / +0.031
+
+Neither round changed a clock cell or net: both report no register clock pin over 0.16 ns (worst 0.130 ns) and add no clock leaf.
+The final database reads 2,583,151 um2 of cells and macros, 59% of the core (``report_design_area``).
+
 Stage times
 -----------
 
@@ -198,6 +233,16 @@ Each stage's time is taken from the modification times of the logs and databases
    * - ``12_drt``
      - 61 (58 at the first start, with one antenna round)
    * - extraction for the ECO
+     - 3
+   * - ``13_eco``, the first routed ECO round (its last start)
+     - 24
+   * - ``14_final`` and its extraction for the second round
+     - 8
+   * - ``15_eco``, the second round
+     - 29
+   * - ``16_final``
+     - 4
+   * - GDS
      - 3
 
 Still to come
