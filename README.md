@@ -7,7 +7,7 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 ![dsrx, final database](runs/layout_final.png)
 
-The picture shows the final database of run `run7`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and about 126,000 standard cells with repair, tie and antenna cells. Pins are in red.
+The picture shows the final database of run `run8`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and the standard cells with repair, tie and antenna cells. Pins are in red.
 
 **Status: revision A signed off (SIGNOFF PASS) on `run7`, at its targets; revision B, the hold and transition ECO on that database, signed off (SIGNOFF PASS) at B's targets. `run8`, the run that fixes `run7`'s closure at its causes, is under way and not yet signed off.**
 The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
