@@ -1,19 +1,18 @@
 motmot-dsrx integration notes
 =============================
 
-``dsrx`` is a flat hard block of about 126,000 standard cells and 11 SRAM macros, with one core clock at 137.5 MHz and a 25 MHz reference clock.
+``dsrx`` is a flat hard block of about 127,000 standard cells and 11 SRAM macros, with one core clock at 137.5 MHz and a 25 MHz reference clock.
 The raw line from the SerDes gearbox enters on the west edge, the two MAC lanes leave on the east edge, and the reference domain and the test ports sit on the north edge.
 This note gives what the chip needs to place, connect, time and test it.
 What the ports do is specified in the interface document (*motmot-dsrx interface*), and the plan (*motmot-dsrx plan*) derives the outline, the grid and the clock tree.
 
-Every measured figure below comes from ``run7``, the signed-off run, on its final databases (``build/run7/final.odb`` for revision A, ``build/run7/b/final.odb`` for revision B).
-The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title, so that they can be replaced together when a later run is signed off.
-The current flow (``run8``, not yet signed off) differs at the clock pin: the tree stage puts an ``sg13g2_buf_16`` beside the ``clk_core`` pin in revision A, so both revisions will present the small pin load that only B shows below, and the insertion delays will change with the new tree.
+Every measured figure below comes from ``run8``, the release run, on its final databases (``build/run8/final.odb`` for revision A, ``build/run8/b/final.odb`` for revision B), unless a table names another run.
+The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title; ``make handoff BUILD=build/run8`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run8/handoff``.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline, ``run7`` (figures script)
+.. list-table:: Outline, ``run8`` (figures script)
    :header-rows: 1
 
    * - box
@@ -34,7 +33,9 @@ Its port budgets assume the gearbox next to the west pins and the MAC beyond a c
 The outline is fixed, and revision B has the same outline, pins and abstract as A (the two LEF files are identical).
 
 The block expects no keep-out outside its die box.
-Its cells and Metal1 rails stay at least 9.84 um inside the die edge and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin, the wires to within 0.275 um of the edge (read from ``run7`` A's GDS with KLayout).
+Its cells and Metal1 rails stay at least 9.84 um inside the die edge (the well of the row ends) and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin (``scripts/gds_margins.py`` on ``run8`` A's GDS).
+Away from the pins, wires come to within 0.275 um of the edge on Metal2, 0.035 um on Metal3, 0.080 um on Metal4 and 0.695 um on Metal5; the two closest are a Metal3 wire and a Metal4 jog just south of the east pin window (y about 707 to 736 um), inside the pins' 0.72 um depth.
+The chip's own wires on Metal2 to Metal5 must therefore keep each layer's spacing from the die edge, as they do from the abstract's obstruction.
 The abstract obstructs Metal1 to TopMetal1 over the whole die box, so the chip routes only TopMetal2 over the block.
 The chip must leave the three pin windows below free for its own fan-out on the pin layers.
 
@@ -45,7 +46,7 @@ Signal pins sit on the die edge, 0.72 um deep and 0.2 um wide.
 The LEF gives the rectangle of each pin, and the table gives the windows.
 Positions are the lower edge of a pin along its edge (y on the west and east edges, x on the north edge).
 
-.. list-table:: Signal pins, ``run7`` (figures script)
+.. list-table:: Signal pins, ``run8`` (figures script)
    :header-rows: 1
 
    * - edge
@@ -86,12 +87,12 @@ Clocks
 
 ``clk_core`` times everything but the loss-of-signal watchdog, which runs on ``clk_ref``.
 Each clock enters at one pin and is buffered inside the block, so the chip delivers it to the pin only.
-The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.2 ns (slow corner) before the registers do.
+The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.5 ns (slow corner) and 0.58 ns (fast corner) before the registers' mean (``make sram-lead`` on ``run8`` A: 1.488 and 0.577 ns, with the derate, against the latest SRAM clock pin).
 
 Insertion delay is the arrival at the sinks' clock pins from the clock pin, with the routed wires extracted at each corner and without the SDC's 5% derate, which the chip applies itself.
 The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 
-.. list-table:: Insertion delay in ns, revision A, ``run7`` (figures script)
+.. list-table:: Insertion delay in ns, revision A, ``run8`` (figures script)
    :header-rows: 1
 
    * - sinks
@@ -99,23 +100,23 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``, 9,573 register clock pins, mean
-     - 4.120
-     - 2.549
-     - 1.661
+     - 3.366
+     - 2.135
+     - 1.437
    * - ``clk_core``, register clock pins, range
-     - 3.797 to 4.682
-     - 2.356 to 2.929
-     - 1.535 to 1.944
+     - 3.015 to 3.852
+     - 1.898 to 2.393
+     - 1.276 to 1.588
    * - ``clk_core``, 20 SRAM clock pins, range
-     - 2.713 to 2.957
-     - 1.652 to 1.846
-     - 1.047 to 1.201
+     - 1.426 to 1.949
+     - 0.904 to 1.234
+     - 0.606 to 0.829
    * - ``clk_ref``, 11 register clock pins, mean (range)
-     - 0.435 (0.428 to 0.445)
-     - 0.273 (0.269 to 0.279)
-     - 0.177 (0.175 to 0.181)
+     - 0.444 (0.436 to 0.456)
+     - 0.278 (0.273 to 0.286)
+     - 0.181 (0.177 to 0.186)
 
-.. list-table:: Insertion delay in ns, revision B, ``run7`` (figures script)
+.. list-table:: Insertion delay in ns, revision B, ``run8`` (figures script)
    :header-rows: 1
 
    * - sinks
@@ -139,35 +140,28 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
      - 0.273 (0.269 to 0.279)
      - 0.177 (0.175 to 0.181)
 
-The sign-off, with its own extraction, read mean ``clk_core`` arrivals of 4.101, 2.549 and 1.681 ns in A and 3.568, 2.292 and 1.576 ns in B (its reports of ``run7``).
-The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` (2.65 and 4.62 ns for ``clk_core`` in A at the slow corner).
+The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``: for ``clk_core`` in A, 1.33 to 3.80 ns at the slow corner, 0.84 to 2.40 ns at the typical one and 0.56 to 1.58 ns at the fast one (rise and fall; the minimum is the SRAM branch's).
 
-The figures above assume the SDC's driver, an ``sg13g2_buf_2`` at each input pin, and a stronger driver shortens them.
-In revision A the ``clk_core`` pin drives its own long net: 1.26 mm east to the first buffer of the register tree, with the SRAM branch's first buffer and a balance buffer near the pin.
-In B a ``sg13g2_buf_16`` beside the pin drives that net, so the pin is a small load and the tree's insertion delay is about 0.5 ns shorter.
+The figures above assume the SDC's driver, an ``sg13g2_buf_2`` at each input pin, and a stronger driver shortens them slightly.
+In both revisions each clock pin drives one ``sg13g2_buf_16`` beside it (``clk_core_root32359`` at 21 um east of the ``clk_core`` pin, ``clkbuf_0_clk_ref`` about 210 um from the ``clk_ref`` pin, Manhattan distance), so each clock pin is a small load and the edge it needs from the chip is that of a short net.
 
-.. list-table:: Clock pins as loads, ``run7`` (figures script and Liberty views)
+.. list-table:: Clock pins as loads, ``run8`` A (figures script and Liberty views)
    :header-rows: 1
 
    * - pin
      - net at the pin, slow (pF)
-     - Liberty pin capacitance, slow and fast (pF)
+     - Liberty pin capacitance, slow, typical and fast (pF)
      - edge at the pin and at the first buffer with ``sg13g2_buf_2``, slow (ns)
-   * - ``clk_core``, A
-     - 0.349 (0.302 of wire)
-     - 0.329, 0.268
-     - 0.904, 1.163
-   * - ``clk_core``, B
-     - 0.054
-     - 0.034, 0.033
-     - 0.148, 0.180
-   * - ``clk_ref``, A and B
-     - 0.055
-     - 0.035, 0.033
-     - 0.151, 0.183
+   * - ``clk_core``
+     - 0.0405 (0.0043 of wire)
+     - 0.0405, 0.0412, 0.0420
+     - 0.119, 0.141
+   * - ``clk_ref``
+     - 0.0570 (0.0207 of wire)
+     - 0.0570, 0.0558, 0.0549
+     - 0.156, 0.189
 
-The net figures include the SDC's 20 fF at each input pin.
-For A the chip's ``clk_core`` driver must therefore be an ``sg13g2_buf_2`` or stronger close to the pin, since with that cell the first buffer's input edge is already 1.163 ns against the 1.2 ns limit.
+The net figures include the SDC's 20 fF at each input pin, and so does the Liberty views' pin capacitance, since the views are written with the SDC's loads in place (``flow/views.tcl``): each input pin of the models reads 20 fF more than the block presents, which errs on the side of the chip's driver.
 Both clocks were closed with 220 ps of setup uncertainty and 40 ps (A) or 60 ps (B) of hold uncertainty, which must cover the jitter that the chip delivers at the pins.
 
 The two clocks are asynchronous, and the block assumes no relation of frequency or phase between them.
