@@ -20,6 +20,11 @@ The first ECO round then stopped once more, in its rule-placed buffers, with ``E
 After each fix the clone was brought to the new commit (``git pull``, a fast-forward with no local change) and the same ``make signoff BUILD=build/run8`` was started again.
 The stamps hash the content of each stage's inputs, so ``make`` kept synthesis and stages ``01_floorplan`` to ``09_dpl`` from the first start and rebuilt from ``10_cts``; no database was edited or touched by hand.
 
+The machine that ran these starts was replaced while revision B's second round was running, and its build folder went with it.
+The same command, ``make signoff BUILD=build/run8 SIGNOFF_FLAGS=--release``, was then started on a new machine of the same kind in a clean clone of ``7198150`` with an empty build folder, so that every stage of the run below, synthesis included, comes from that one start without a stop.
+Every figure that both starts printed is the same to the last digit: the floorplan, the tree stage's log, the extraction before the first round (-0.222 ns worst, -1.230 ns total, +0.019 ns hold), both rounds' counts and the final database's +0.104 ns setup and +0.031 ns hold.
+The new machine ran each stage in about half the time (stage times below).
+
 Outline
 -------
 
@@ -176,7 +181,7 @@ The first round, started again, buffered 79 drivers and sized up 36 by rule, whi
 Routed ECO rounds and the final database
 ----------------------------------------
 
-The first round, started again on commit ``7198150`` (which differs from ``63d07f7`` only in documents), routed its 292 nets with no violation.
+The first round, on commit ``7198150`` (which differs from ``63d07f7`` only in documents), routed its 292 nets with no violation.
 Its final database, extracted at the slow corner, read -0.164 ns worst and -0.201 ns total setup (``14_final``), where the estimate after the round had read +0.033 ns: the changed nets, on global-route wires, had read -0.548 ns before they were routed in detail.
 The second round found 3 drivers over a limit (one ``scan_en`` buffer input at 1.28 ns against 1.2) and 27 slow drivers on 15 paths within 0.1 ns of missing, buffered 19 and sized up 11 by rule (+0.110 ns), and changed 34 cells and 42 nets, which routed with no violation.
 
@@ -207,6 +212,52 @@ The second round found 3 drivers over a limit (one ``scan_en`` buffer input at 1
 
 Neither round changed a clock cell or net: both report no register clock pin over 0.16 ns (worst 0.130 ns) and add no clock leaf.
 The final database reads 2,583,151 um2 of cells and macros, 59% of the core (``report_design_area``).
+
+Revision B
+----------
+
+Revision B's four rounds ran on this final database under ``eco/dsrx_b.sdc`` (60 ps hold uncertainty, 0.8 ns transition), each reading the extraction of the database before it.
+Under B's constraints the final database of A read +0.104 ns setup and +0.011 ns hold, and its worst transition was 1.18 ns, at a scan-enable input.
+
+.. list-table:: Revision B's rounds, slow corner in ``func`` for setup, the flow's own extraction
+   :header-rows: 1
+
+   * - round
+     - drivers buffered by rule
+     - scan inputs isolated
+     - cells new, resized or moved; nets routed again
+     - after the round, setup / total / hold (ns)
+   * - 1
+     - 453
+     - 58
+     - 1,567; 1,839
+     - +0.130 / 0.000 / +0.029
+   * - 2
+     - 7
+     - 2
+     - 113; 166
+     - +0.161 / 0.000 / +0.031
+   * - 3
+     - 0
+     - 0
+     - 15; 21
+     - +0.161 / 0.000 / +0.031
+   * - 4 (within 5% of a limit)
+     - 2
+     - not part of this round
+     - 2; 2
+     - +0.161 / 0.000 / +0.031
+
+``run7`` B took the same four rounds from a database at -0.048 ns hold under B's constraints, changed 2,254 instances and ended at +0.098 ns setup in the flow's report.
+Every round held the 5,499 clock buffers and 5,607 clock nets of A's tree, and the one rebuffer chain of eight cells in ``u_chien`` stayed in place.
+B's final database reads 2,606,147 um2, 59% of the core.
+``make check-eco`` then read::
+
+    check-eco: start 128493 cells (fill left out), B 129882
+    check-eco: added 1389, removed 0, resized or moved 379: 1768 touched, 1.38% (limit 4.0%)
+    check-eco: hold buffers 347, 4115.1 um2, 0.216% of 1902101 um2 standard-cell area (limit 8.0%); 70 of them, 598.8 um2, added by the ECO
+    check-eco: macros and flops moved, resized or removed: 0 of 9701
+    check-eco: PASS
 
 Stage times
 -----------

@@ -35,9 +35,9 @@ Each is written down where it belongs:
 - The scan chains hold up to 599 of their 600 flops in `run7` (9,584 flops in 17 chains), so a few more flops need another chain and two more scan ports.
 - Two mutants survive the sign-off's mutant check (the syndrome unit's span counter bit 0 and the FCS unit's end flag), because its own proof gives no answer on them. Formal checks of our own (`make mutants-formal`, `runs/mutants.rst`) prove each mutated unit equivalent to the original, from a zero start and with three parts of the management unit cut out.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
-- The resizer judges the nets it changes by placement estimates, while nets that cross an SRAM row are routed up to 3.6 times longer; the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). Its thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived.
-- In `run7` the clock tree left a group of leaves near the west edge 0.65 to 0.85 ns behind the mean, and registers on upper tree nets, which the routed ECO patched with new clock leaves. The current tree stage prevents both (`runs/run8.rst`), with the tree builder's insertion-delay balancing off; the group balancing that takes its place put about 3,000 `sg13g2_buf_2` into the tree on `run8`'s first tree, against 515 in `run7`.
-- Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`).
+- The resizer judges the nets it changes by estimates, and the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). With wire figures fitted to the extraction, `run8` reached detailed routing at -0.231 ns on the global-route estimate and read -0.222 ns extracted (`run7`: -0.632 ns), and its rounds placed 115 and 30 drivers by rule (`run7`: 440 and 30). The rounds' thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived. In `run8` the first round's own estimate read +0.033 ns and its extraction -0.164 ns, so the second round is still needed.
+- The tree stage builds the whole clock tree, so that neither routed ECO round of `run8` changed a clock cell or net (`runs/run8.rst`). It runs the tree builder with its insertion-delay balancing off, and the group balancing that takes its place put about 3,000 `sg13g2_buf_2` into `run8`'s tree, against 522 balance and lead buffers in `run7`; these were left in place.
+- Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`, one of eight cells in `u_chien` in `run8`).
 - The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
   On `run7`'s A final database with its extraction, `make sram-lead` reads 1.221 ns (slow) and 0.437 ns (fast), so the fast lead ends below 0.45 ns and the check fails there; SRAM input hold still passed the sign-off at every corner. The tree stage now aims at 0.50 ns; `run8` has not yet reached its final database.
 - Revision B takes four ECO rounds where A took two: three that repair what the flow's extraction reads over a limit, and a last one for what lies within 5% of one, since after the third round the flow's violator report left out an SRAM output 0.4 fF over its load limit. The 5% was chosen, not derived.
@@ -115,7 +115,8 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make handoff` | everything chip integration receives from one run: `make views` and `make views-b`, both view checks, `make sram-lead` on both final databases and the figures of `doc/integration.rst` at every corner, logs in `$(BUILD)/handoff` (`handoff-a` and `handoff-b` for one revision) |
 | `make eco-b` | revision B: the hold and transition ECO on the final database (`eco/`), in four rounds, with its final database and GDS |
 | `make views-b` | revision B's hand-off views |
-| `make signoff` | the whole `signoff run` (with `--record`) of revisions A and B side by side, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the whole `signoff run` (with `--record`, which writes `runs/signoff.csv`) of revisions A and B side by side, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release |
+| `make release` | after `make signoff` on the same build: `signoff run --release` of both revisions side by side, which compares the figures with `runs/signoff.csv` and allows nothing open |
 | `make signoff-b` | revision B's part of `make signoff`: `signoff run signoff/dsrx_b.toml`, `make check-eco`, the floorplan check and the scan shift on B's final database |
 | `make sram-lead` | the SRAM clock branch's lead on a final database with its extraction, one corner a session; fails under 0.45 ns at the fast corner |
 | `make mutants-formal` | formal proofs that the two mutants the sign-off leaves alive are equivalent to the original |
