@@ -87,7 +87,7 @@ Clocks
 
 ``clk_core`` times everything but the loss-of-signal watchdog, which runs on ``clk_ref``.
 Each clock enters at one pin and is buffered inside the block, so the chip delivers it to the pin only.
-The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.5 ns (slow corner) and 0.58 ns (fast corner) before the registers' mean (``make sram-lead`` on ``run8`` A: 1.488 and 0.577 ns, with the derate, against the latest SRAM clock pin).
+The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.5 ns (slow corner) and 0.58 ns (fast corner) before the registers' mean (``make sram-lead`` on ``run8``, with the derate, against the latest SRAM clock pin: 1.488 and 0.577 ns in A, 1.482 and 0.576 ns in B; the worst SRAM input hold slack at the fast corner is 0.295 ns in A and 0.272 ns in B).
 
 Insertion delay is the arrival at the sinks' clock pins from the clock pin, with the routed wires extracted at each corner and without the SDC's 5% derate, which the chip applies itself.
 The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at the slow corner and by 0.88 at the fast one.
@@ -123,22 +123,24 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
      - slow
      - typical
      - fast
-   * - ``clk_core``, register clock pins, mean
-     - 3.601
-     - 2.292
-     - 1.546
+   * - ``clk_core``, 9,573 register clock pins, mean
+     - 3.374
+     - 2.139
+     - 1.439
    * - ``clk_core``, register clock pins, range
-     - 3.235 to 4.136
-     - 2.076 to 2.658
-     - 1.404 to 1.829
-   * - ``clk_core``, SRAM clock pins, range
-     - 2.165 to 2.399
-     - 1.369 to 1.564
-     - 0.918 to 1.073
-   * - ``clk_ref``, register clock pins, mean (range)
-     - 0.435 (0.428 to 0.445)
-     - 0.273 (0.269 to 0.279)
-     - 0.177 (0.175 to 0.181)
+     - 3.023 to 3.859
+     - 1.903 to 2.398
+     - 1.278 to 1.590
+   * - ``clk_core``, 20 SRAM clock pins, range
+     - 1.426 to 1.963
+     - 0.905 to 1.242
+     - 0.607 to 0.834
+   * - ``clk_ref``, 11 register clock pins, mean (range)
+     - 0.442 (0.434 to 0.454)
+     - 0.277 (0.272 to 0.285)
+     - 0.180 (0.177 to 0.185)
+
+B keeps A's clock tree, so its insertion delays differ from A's by at most 0.014 ns, from the loads and wires that its hold and transition buffers added beside the tree.
 
 The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``: for ``clk_core`` in A, 1.33 to 3.80 ns at the slow corner, 0.84 to 2.40 ns at the typical one and 0.56 to 1.58 ns at the fast one (rise and fall; the minimum is the SRAM branch's).
 
@@ -257,7 +259,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' 
 Its pins are the vertical TopMetal1 straps of its own grid, and TopMetal2 is left empty for the chip.
 The chip must run horizontal TopMetal2 straps across the block and connect them with TopVia2 to every ``VDD`` and ``VSS`` strap of the table.
 
-.. list-table:: Supply pins on TopMetal1, ``run7`` A and B (figures script)
+.. list-table:: Supply pins on TopMetal1, ``run8`` A and B (figures script)
    :header-rows: 1
 
    * - net
@@ -307,7 +309,7 @@ Scan
 Every one of the 9,584 flops is a scan flop, on 17 chains ordered by placement, one domain to a chain.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at most 600 flops.
 
-.. list-table:: Scan chains, ``run7`` final netlist (scan shift simulation)
+.. list-table:: Scan chains, ``run8`` final netlists of A and B (scan shift simulation)
    :header-rows: 1
 
    * - chains
@@ -323,14 +325,14 @@ Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at m
 Both clocks shift at 25 MHz (40 ns) with ``scan_en`` high, and the scan ports have half the period outside the block (Port budgets).
 ``scan_en`` also opens every clock gate.
 ``test_mode`` high bypasses both reset synchronisers, so that the reset pins reach the flops directly, and both resets must then be held high during shift.
-The scan shift simulation shifts through every chain of ``run7``'s final netlist with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
+The scan shift simulation shifts through every chain of ``run8``'s final netlists with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
 No test patterns were generated, and the fault coverage is not known.
 
 SRAM test pins
 --------------
 
 The macros' BIST inputs are not brought out.
-Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run7`` A).
+Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run8`` A and B).
 The two-port slices' unused functional inputs (port A's read enable, port B's write enable, data and mask) are tied low as well.
 The chip therefore cannot run the macros' BIST, and the arrays can be exercised only through the function: the bitmap by management reads and writes, and the codeword buffer by traffic.
 The macros are not on the scan chains, while the flops around them are.
@@ -388,8 +390,8 @@ Both view sets hold the same files, written from that revision's final database 
      - layout, with the SRAM layouts merged in
    * - ``dsrx.lef``
      - abstract: pins, supply straps and the obstruction of Metal1 to TopMetal1 (the same in A and B)
-   * - ``dsrx_slow.lib``, ``dsrx_fast.lib``
-     - timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+   * - ``dsrx_slow.lib``, ``dsrx_typ.lib``, ``dsrx_fast.lib``
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
    * - ``dsrx.v``
      - final netlist
    * - ``dsrx.spef``, ``dsrx_slow.spef``, ``dsrx_fast.spef``
@@ -399,7 +401,11 @@ Both view sets hold the same files, written from that revision's final database 
 
 The SDC view holds the ``func`` mode only, and its port delays refer to an internal register's clock pin, which exists in the netlist view but not in the timing model.
 With the timing model, the chip uses the budgets of the table above and the shift constraints of ``flow/dsrx_shift.sdc``.
-The timing models of ``run7`` were not compared with the flat timing.
+``make check-views`` and ``make check-views-b`` (run by ``make handoff`` on ``run8``) compared each timing model with the flat timing of its final database at the same corner, both without the SDC's derate: 736 figures at each of the slow, typical and fast corners in each revision (input setup and hold against each clock, clock to output at the maximum and minimum), none beyond the limit, the largest difference 2 ps.
+They did not compare the supply pins, the clock pins (the reference of every other figure), the resets (bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot express) and ``scan_en`` and ``test_mode`` (held by case analysis in ``func``).
+The models carry no on-chip variation, and the share that the SDC's 5% derate adds in the flat timing is largest at ``rx_valid`` (input setup +0.309 ns, hold +0.240 ns at the slow corner; +0.123 and +0.099 ns at the fast one) and ``scan_out[4]`` (+/-0.258 ns slow, +/-0.106 ns fast); the chip applies its own derate on top of the models.
+The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
+In each revision the LEF's 376 pins, with 479 rectangles, match the GDS's 479 pin shapes (``check-lef-pins``).
 
 Updating the figures
 --------------------
@@ -409,9 +415,9 @@ Each corner runs in a session of its own, for example for revision B at the slow
 
 ::
 
-   FIGURES_CORNER=slow FIGURES_DB=build/run7/b/final.odb FIGURES_SPEF=build/run7/b/4_final \
+   FIGURES_CORNER=slow FIGURES_DB=build/run8/b/final.odb FIGURES_SPEF=build/run8/b/4_final \
        FIGURES_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc" \
        openroad -no_init -exit -threads 2 scripts/integration_figures.tcl
 
-``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run7/final.odb``, the extraction ``build/run7/results/final`` and the SDC ``flow/dsrx_func.sdc``.
+``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run8/final.odb``, the extraction ``build/run8/results/final`` and the SDC ``flow/dsrx_func.sdc``.
 The keep-out distances, the IR drop and the scan chains come from the GDS, the sign-off and the scan shift simulation instead.
