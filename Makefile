@@ -202,22 +202,20 @@ early: $(BUILD)/$(PLACED).odb
 	signoff run signoff/dsrx.toml --early $(BUILD)/$(PLACED).odb
 
 # Sign-off of both revisions and the project's own checks on them. The two
-# sign-off runs go side by side, because each spends most of its time in one
-# DRC job, and write their figures to runs/signoff.csv (--record). Every step
-# runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
+# sign-off runs go one after the other and write their figures to
+# runs/signoff.csv (--record): side by side at six jobs each they ran out of
+# the machine's 47 GB on run8, and the kernel ended revision B's run. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/b/final.odb $(BUILD)/b/final.gds
 	@mkdir -p $(BUILD)/logs; failed=""; \
-	echo "make signoff: dsrx and dsrx_b side by side, logs in $(BUILD)/logs/signoff_a.log and signoff_b.log"; \
+	echo "make signoff: dsrx, then dsrx_b, logs in $(BUILD)/logs/signoff_a.log and signoff_b.log"; \
 	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
-		--out build/signoff/full > $(BUILD)/logs/signoff_a.log 2>&1 & a=$$!; \
-	sleep 120; \
+		--out build/signoff/full > $(BUILD)/logs/signoff_a.log 2>&1 || failed="$$failed signoff"; \
 	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
-		--out build/signoff/b > $(BUILD)/logs/signoff_b.log 2>&1 & b=$$!; \
-	wait $$a || failed="$$failed signoff"; \
-	wait $$b || failed="$$failed signoff-b"; \
-	tail -n 3 $(BUILD)/logs/signoff_a.log $(BUILD)/logs/signoff_b.log; \
+		--out build/signoff/b > $(BUILD)/logs/signoff_b.log 2>&1 || failed="$$failed signoff-b"; \
+	tail -n 1 $(BUILD)/logs/signoff_a.log $(BUILD)/logs/signoff_b.log; \
 	for level in dsrx dsrx_b; do \
 		grep -q "^$$level," runs/signoff.csv || failed="$$failed record-$$level"; \
 	done; \
@@ -230,18 +228,15 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/b/final.odb $(BUILD)/b/f
 
 # The release bars on the same build, after make signoff: a release run
 # compares its figures with runs/signoff.csv, which it cannot write itself, so
-# it is a run of its own. Both levels side by side; nothing may be open.
+# it is a run of its own. One level after the other; nothing may be open.
 .PHONY: release
 release: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/b/final.odb $(BUILD)/b/final.gds
 	@mkdir -p $(BUILD)/logs; failed=""; \
-	echo "make release: dsrx and dsrx_b with --release, logs in $(BUILD)/logs/release_a.log and release_b.log"; \
+	echo "make release: dsrx, then dsrx_b, with --release, logs in $(BUILD)/logs/release_a.log and release_b.log"; \
 	signoff run signoff/dsrx.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release \
-		--out build/signoff/release > $(BUILD)/logs/release_a.log 2>&1 & a=$$!; \
-	sleep 120; \
+		--out build/signoff/release > $(BUILD)/logs/release_a.log 2>&1 || failed="$$failed dsrx"; \
 	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release \
-		--out build/signoff/release_b > $(BUILD)/logs/release_b.log 2>&1 & b=$$!; \
-	wait $$a || failed="$$failed dsrx"; \
-	wait $$b || failed="$$failed dsrx_b"; \
+		--out build/signoff/release_b > $(BUILD)/logs/release_b.log 2>&1 || failed="$$failed dsrx_b"; \
 	tail -n 1 $(BUILD)/logs/release_a.log $(BUILD)/logs/release_b.log; \
 	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; \
 	echo "make release: SIGNOFF PASS at both levels with the release bars"
@@ -253,7 +248,7 @@ signoff-b: $(BUILD)/b/final.odb $(BUILD)/b/final.gds
 
 signoff-b-steps:
 	@failed=""; \
-	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(THREADS) --record --out build/signoff/b || failed="$$failed signoff"; \
+	signoff run signoff/dsrx_b.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out build/signoff/b || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory revision-b-checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "revision B: failed:$$failed"; exit 1; fi; \
 	echo "revision B: every step passed"

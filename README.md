@@ -115,8 +115,8 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | `make handoff` | everything chip integration receives from one run: `make views` and `make views-b`, both view checks, `make sram-lead` on both final databases and the figures of `doc/integration.rst` at every corner, logs in `$(BUILD)/handoff` (`handoff-a` and `handoff-b` for one revision) |
 | `make eco-b` | revision B: the hold and transition ECO on the final database (`eco/`), in four rounds, with its final database and GDS |
 | `make views-b` | revision B's hand-off views |
-| `make signoff` | the whole `signoff run` (with `--record`, which writes `runs/signoff.csv`) of revisions A and B side by side, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release |
-| `make release` | after `make signoff` on the same build: `signoff run --release` of both revisions side by side, which compares the figures with `runs/signoff.csv` and allows nothing open |
+| `make signoff` | the whole `signoff run` (with `--record`, which writes `runs/signoff.csv`) of revision A, then of revision B, then the project's own checks on both final databases; DRC runs the kit's main rule set, as at a release |
+| `make release` | after `make signoff` on the same build: `signoff run --release` of revision A, then of revision B, which compares the figures with `runs/signoff.csv` and allows nothing open |
 | `make signoff-b` | revision B's part of `make signoff`: `signoff run signoff/dsrx_b.toml`, `make check-eco`, the floorplan check and the scan shift on B's final database |
 | `make sram-lead` | the SRAM clock branch's lead on a final database with its extraction, one corner a session; fails under 0.45 ns at the fast corner |
 | `make mutants-formal` | formal proofs that the two mutants the sign-off leaves alive are equivalent to the original |
