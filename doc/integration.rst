@@ -195,7 +195,7 @@ The block was closed to the budgets below (``flow/dsrx_func.sdc``, ``flow/dsrx_s
 Input and output delays count from the mean clock arrival at the block's registers, not from the clock pin.
 The SDC gives that point as the clock pin of a register whose arrival lies near the mean (``-reference_pin``).
 The chip should therefore clock the gearbox's launching flops and the MAC's capturing flops at about the block's mean insertion delay (table above).
-The sign-off of ``run7`` A kept every port register within 0.262 ns of that mean in ``func`` at every corner, and within 0.546 ns in ``shift``.
+The sign-off of ``run8`` kept every ``clk_core`` port register within 0.313 ns (A) and 0.317 ns (B) of that mean in ``func``, and within 0.375 ns (A) and 0.372 ns (B) in ``shift``, at the slow corner, where the spread is largest.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -282,23 +282,23 @@ The chip must run horizontal TopMetal2 straps across the block and connect them 
      - 10.71 to 1,667.61
 
 The specification allows a static IR drop of 3% per rail over the chip and the block together.
-The sign-off of ``run7`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
+The sign-off of ``run8`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
 
-.. list-table:: Static IR drop, ``run7`` sign-off
+.. list-table:: Static IR drop, ``run8`` sign-off
    :header-rows: 1
 
    * - revision, power
      - ``VDD`` drop
      - ``VSS`` drop
      - left to the chip's grid
-   * - A, 151.9 mW
-     - 1.835 mV (0.153%)
-     - 1.08 mV (0.09%)
-     - 2.847% on ``VDD`` (34.2 mV at 1.2 V), 2.91% on ``VSS``
-   * - B, 153.3 mW
-     - 1.836 mV (0.153%)
-     - 1.10 mV (0.09%)
-     - 2.847% on ``VDD``, 2.91% on ``VSS``
+   * - A, 160.7 mW
+     - 0.999 mV (0.083%)
+     - 0.884 mV (0.074%)
+     - 2.917% on ``VDD`` (35.0 mV at 1.2 V), 2.926% on ``VSS``
+   * - B, 161.9 mW
+     - 0.999 mV (0.083%)
+     - 0.890 mV (0.074%)
+     - 2.917% on ``VDD``, 2.926% on ``VSS``
 
 Because the sign-off fed each strap along its whole length, the drop along TopMetal1 between the chip's TopMetal2 straps comes out of the chip's share.
 By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.05 mV for TopMetal2 straps 200 um apart and 0.2 mV at 400 um.
@@ -351,7 +351,7 @@ Revisions and views
 Revision A ships as signed off.
 Revision B is the hold and transition ECO on A's final database, with macros, flops, pins and outline unchanged.
 
-.. list-table:: Revisions, ``run7``
+.. list-table:: Revisions, ``run8``
    :header-rows: 1
 
    * - item
@@ -364,20 +364,20 @@ Revision B is the hold and transition ECO on A's final database, with macros, fl
      - 1.2 ns
      - 0.8 ns (``eco/dsrx_b.sdc``, read after each mode's SDC)
    * - ``clk_core`` pin
-     - drives the 1.26 mm net to the tree
-     - ``sg13g2_buf_16`` beside the pin drives it
+     - drives the root buffer ``clk_core_root32359`` (``sg13g2_buf_16``) 21 um from the pin
+     - the same; B changes no clock cell
    * - sign-off setup, hold (worst)
-     - +0.059 ns, +0.028 ns
-     - +0.101 ns, +0.020 ns
+     - +0.105 ns, +0.028 ns
+     - +0.167 ns, +0.028 ns
    * - instances
-     - 125,876 placed
-     - 1,636 added, 526 resized, 92 moved (1.77%)
+     - 128,482 placed
+     - 1,389 added, 379 resized or moved, none removed (1.38% of A's, ``make check-eco``)
    * - workload power
-     - 151.9 mW
-     - 153.3 mW
+     - 160.7 mW
+     - 161.9 mW
    * - views
-     - ``make views BUILD=build/run7``, in ``build/run7/views``
-     - ``make views-b BUILD=build/run7``, in ``build/run7/b/views``
+     - ``make views BUILD=build/run8``, in ``build/run8/views``
+     - ``make views-b BUILD=build/run8``, in ``build/run8/b/views``
 
 Both view sets hold the same files, written from that revision's final database and extraction, each corner in a session of its own.
 

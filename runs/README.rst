@@ -104,14 +104,23 @@ Hold is not judged before the clock tree.
      - 2,589,598 with macros, 59% final
 
    * - ``run8``
-     - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads
-     - first routed ECO round, under way (see record)
-     - +0.031 placed, +0.039 after the tree, -0.231 after global-route repair, -0.222 extracted before the ECO
-     - 0.000 placed, 0.000 after the tree, -1.145 after global-route repair, -1.230 before the ECO
-     - +0.049 after the tree (fast), +0.019 extracted before the ECO
+     - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads, from an empty build folder; the release run
+     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS; the ``--release`` verdict not yet taken
+     - +0.031 placed, +0.039 after the tree, -0.231 after global-route repair, -0.222 extracted before the ECO, -0.164 after the first ECO round, +0.104 final (flow), +0.105 (sign-off)
+     - 0.000 placed, 0.000 after the tree, -1.145 after global-route repair, -1.230 before the ECO, -0.201 after the first round, 0.000 final
+     - +0.049 after the tree (fast), +0.019 extracted before the ECO, +0.031 final (flow), +0.028 at sign-off
      - 0 at global route
-     - 0 router violations after detailed routing
-     - 2,569,218 with macros, 59% after the tree
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,583,151 with macros, 59% final
+   * - ``run8`` B
+     - as ``run8``; the B stepping (60 ps hold uncertainty, 0.8 ns transition) in four routed ECO rounds on its final database
+     - final database, GDS, views and whole sign-off run; SIGNOFF PASS; the ``--release`` verdict not yet taken
+     - +0.104 at the start (flow), +0.130 after round 1, +0.161 after rounds 2 to 4 (flow), +0.167 (sign-off)
+     - 0.000 at every round
+     - +0.011 at the start (flow, 60 ps), +0.031 final (flow), +0.028 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,606,147 with macros, 59% final
 
 Records
 -------

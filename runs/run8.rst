@@ -3,7 +3,7 @@ run8: closure at its causes, from a clean checkout at 12 threads
 
 This run is ``make signoff BUILD=build/run8`` in a clean clone of the repository (``/work/run8``, its build folder on the cache disk), at the 12 threads that the Makefile now pins.
 It is the first run of the flow in which the outline is fixed, the estimates use wire figures fitted to the extraction, and the clock tree is built whole in the tree stage, so that neither routed ECO touches the clock.
-The record is not finished: the run has not yet reached its final databases, and nothing of it is signed off.
+Both revisions are signed off on it (SIGNOFF PASS), and the project's own checks pass; the release verdicts (``--release``) had not been taken when this record was written.
 
 How the run went
 ----------------
@@ -259,45 +259,129 @@ B's final database reads 2,606,147 um2, 59% of the core.
     check-eco: macros and flops moved, resized or removed: 0 of 9701
     check-eco: PASS
 
+Sign-off
+--------
+
+``make signoff`` started both sign-off runs side by side, as it then did, with ``--record --release``; ``signoff`` refused the pair at once (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), and the target went on to the project's own checks, which passed.
+The Makefile then gained ``make release`` and lost the flag that passed both; the clone was brought to that commit (``git pull``, a fast-forward that changes no stage input, so ``make`` rebuilt nothing) and ``make signoff BUILD=build/run8`` ran again.
+Side by side at six jobs each, the two runs exceeded the machine's 47 GB: the kernel ended a 14 GB process of revision B's run, whose log stops after its ``sdc`` check with no verdict, while A's run passed.
+B's sign-off was run again alone with ``make signoff-b BUILD=build/run8`` (12 jobs), which also runs revision B's own checks, and ``make signoff`` and ``make release`` now run the two levels one after the other.
+
+::
+
+    SIGNOFF PASS dsrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dsrx_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, ``run8`` against ``run7``
+   :header-rows: 1
+
+   * - figure
+     - ``run7`` A
+     - ``run8`` A
+     - ``run7`` B
+     - ``run8`` B
+   * - worst setup slack (ns)
+     - +0.059
+     - +0.105
+     - +0.101
+     - +0.167
+   * - worst hold slack (ns)
+     - +0.028
+     - +0.028
+     - +0.020
+     - +0.028
+   * - port registers from the mean, ``func`` / ``shift``, slow (ns)
+     - 0.262 / 0.546
+     - 0.313 / 0.375
+     - not in its record
+     - 0.317 / 0.372
+   * - clock slew, typical (ps)
+     - 100.67
+     - 93.57
+     - not in its record
+     - 96.97
+   * - workload power (mW)
+     - 151.9
+     - 160.7
+     - 153.3
+     - 161.9
+   * - static IR drop, ``VDD`` (mV)
+     - 1.835
+     - 0.999
+     - 1.836
+     - 0.999
+   * - placed cells
+     - 125,876
+     - 128,482
+     - 127,578
+     - 129,871
+
+The own checks of ``make signoff`` passed on A's final database (floorplan: 48.07% at the floorplan, 1.600:1, 11 macros legal, 9,584 scan flops in 17 chains of at most 599; scan shift through every chain in 672 cycles; the four-state reset check) and, in ``make signoff-b``, on B's (``make check-eco``, the floorplan check and the scan shift).
+
+Hand-off
+--------
+
+``make handoff-a`` and ``make handoff-b BUILD=build/run8 THREADS=3 VIEWS_THREADS=3`` ran in a worktree of commit ``af1c714``, which differs from ``7198150`` only in ``mk/views.mk``, ``scripts/gds_margins.py`` and the README, beside the flow, and both passed.
+``make check-views`` and ``make check-views-b`` compared 736 figures at each of the slow, typical and fast corners in each revision, none beyond the limit, the largest difference 2 ps (``mac_data0[58]``, output, slow corner, in B); the LEF's 376 pins matched the GDS's 479 pin shapes in both.
+What they leave out, and the on-chip variation that the models do not hold, is in the integration notes (Revisions and views).
+``make sram-lead`` read 1.488 and 0.577 ns (A) and 1.482 and 0.576 ns (B) at the slow and fast corners, with the worst SRAM input hold slack at the fast corner 0.295 ns (A) and 0.272 ns (B).
+
 Stage times
 -----------
 
-Each stage's time is taken from the modification times of the logs and databases, which ``make`` writes one after the other, at 12 threads on a machine that also ran a CI clone at three threads for part of the time.
+Each stage's time is taken from the modification times of the logs and databases, which ``make`` writes one after the other, at 12 threads, for the start on the new machine, which also ran a CI clone at three threads and the hand-off at three threads for part of the time; the first machine's times are those of each stage's last start there.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - minutes
+     - minutes, new machine
+     - minutes, first machine
    * - synthesis
+     - 3
      - 7
    * - ``01_floorplan`` to ``06_pdn``
+     - under 1
      - 1
    * - ``07_gpl``, timing-driven
+     - 17
      - 37
    * - ``08_repair`` and ``09_dpl``
+     - 1
      - 2
    * - ``10_cts``
+     - 5
      - 11
    * - ``11_grt``
+     - 5
      - 10
    * - ``12_drt``
-     - 61 (58 at the first start, with one antenna round)
+     - 22
+     - 58
    * - extraction for the ECO
+     - 2
      - 3
-   * - ``13_eco``, the first routed ECO round (its last start)
+   * - ``13_eco``, the first routed ECO round
+     - 11
      - 24
    * - ``14_final`` and its extraction for the second round
+     - 4
      - 8
    * - ``15_eco``, the second round
+     - 12
      - 29
-   * - ``16_final``
-     - 4
-   * - GDS
-     - 3
+   * - ``16_final`` and the GDS
+     - 2
+     - 7
+   * - revision B, four rounds and the GDS
+     - 53
+     - not finished (the machine was replaced in round 2)
+   * - sign-off of A (``signoff run --record``, beside B's until B's ended)
+     - 28
+     - not reached
+   * - the project's own checks on both final databases
+     - 12
+     - not reached
 
-Still to come
--------------
+From an empty build folder to both final databases the run took 2 hours 16 minutes on the new machine.
 
-At the time of this record the run was routing the first ECO round's nets again.
-The routed ECO rounds, the final database, revision B's four rounds and both sign-off runs have not run yet, so there is no sign-off verdict, no final SRAM lead (``make sram-lead``) and no layout picture of ``run8``.

@@ -9,14 +9,24 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 The picture shows the final database of run `run8`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and the standard cells with repair, tie and antenna cells. Pins are in red.
 
-**Status: revision A signed off (SIGNOFF PASS) on `run7`, at its targets; revision B, the hold and transition ECO on that database, signed off (SIGNOFF PASS) at B's targets. `run8`, the run that fixes `run7`'s closure at its causes, is under way and not yet signed off.**
-The RTL, the testbench and the flow from synthesis through two routed ECO rounds to the final database, GDS and hand-off views exist at full size, the RTL is frozen (below), and `make` took `run7` through every stage.
-The whole sign-off run on `run7`'s final database (`make signoff BUILD=build/run7`, recorded in `runs/run7.rst` and `runs/signoff.csv`) passes every check with an empty pending list: setup +0.059 ns and hold +0.028 ns over both modes and three corners, no transition, load or fanout miss, clock slew at most 101 ps, port registers within 0.5 ns of their mean clock arrival, crossings, the RTL comparison, equivalence, gate-level simulation, power, IR drop, routing, LVS and DRC on the kit's main rules.
-What that run left out is listed below (the DRC's extra rule sets and density, 44 compare points on random simulation).
-Revision B (60 ps hold uncertainty, 0.8 ns transition) is a script on A's final database (`eco/`, `make eco-b`), with its own sign-off configuration (`signoff/dsrx_b.toml`); `make signoff-b BUILD=build/run7` gave SIGNOFF PASS on its final database, 30 checks with an empty pending list, and the project's own checks passed on it (`runs/run7_b.rst`).
+## Status
 
-The current flow differs from the one that built `run7` (`runs/run8.rst`): the outline is fixed at the freeze, every estimate uses wire figures fitted to `run7`'s extraction, the tree stage builds a root buffer beside the clock port, trunk repeaters, a clock leaf for each SRAM and a leaf for every register that the tree builder left on an upper net, and the routed ECOs no longer change the clock tree.
-`run8` is `make signoff BUILD=build/run8` from a clean checkout of this flow at the pinned 12 threads; the figures in the tables below are still `run7`'s until it has been signed off.
+**Status: revisions A and B signed off (SIGNOFF PASS) on run `run8`; release 1.0 is not yet signed off with the release bars (`--release`), whose runs had not ended at this commit.**
+`run8` is `make signoff BUILD=build/run8` in a clean clone of commit `7198150` at the pinned 12 threads, from an empty build folder through synthesis, the placement, the clock tree, routing, two routed ECO rounds, A's final database and GDS, revision B's four ECO rounds and its GDS, with no hand step between stages (`runs/run8.rst`).
+Its whole sign-off runs (`signoff run --record`) gave SIGNOFF PASS for `dsrx` (revision A, 29 checks passed, 5 not applicable) and for `dsrx_b` (revision B, 30 checks passed, 4 not applicable; after the first try ran out of memory beside A's, it was run again alone with `make signoff-b`), and the project's own checks passed on both final databases: floorplan, scan shift, four-state reset check, and for B `make check-eco`.
+The release verdicts are not yet taken: `signoff` refuses `--record` together with `--release` (a release compares its figures with the record), so the first release try inside `make signoff` ended at once; `make release`, which runs `signoff run --release` for both levels after the record, was written and started on the same build afterwards.
+`make handoff` on the same build wrote both revisions' hand-off views and passed: the Liberty models at three corners agree with the flat timing within 2 ps and the LEF pins with the GDS pin shapes (`doc/integration.rst`, Revisions and views).
+The figures below are `run8`'s and come from commit `7198150`; the commits after it change the documents, the Makefile's sign-off, release and hand-off targets and one script (`scripts/gds_margins.py`), and no file that a stage or a sign-off check reads.
+The tag `v1.0` is not set, because the release verdicts are not taken.
+
+Open or not run, each said again where it belongs below:
+
+- The sign-off's DRC ran the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets and the density rules were not run, and metal fill and density are left to the chip.
+- 44 of the RTL comparison's 9,570 register next states rest on 64 random runs of 20,000 cycles rather than a proof.
+- No scan test patterns were generated, so the fault coverage is not known; the scan shift is simulated through every chain.
+- The macros' BIST is tied off and cannot be run by the chip.
+- Two mutants survive the sign-off's mutant check, and formal checks of the project's own prove both equivalent to the original (`runs/mutants.rst`).
+- Nothing was made in silicon, and no figure here is measured on silicon.
 
 ### RTL freeze
 
@@ -32,58 +42,65 @@ Each is written down where it belongs:
 
 - The design is about three times the planned 34,000 cells (`doc/plan.rst`, Size), and close to the sign-off's size bar.
 - P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (`doc/plan.rst`, Pipeline and latency).
-- The scan chains hold up to 599 of their 600 flops in `run7` (9,584 flops in 17 chains), so a few more flops need another chain and two more scan ports.
+- The scan chains hold up to 599 of their 600 flops in `run8` (9,584 flops in 17 chains), so a few more flops need another chain and two more scan ports.
 - Two mutants survive the sign-off's mutant check (the syndrome unit's span counter bit 0 and the FCS unit's end flag), because its own proof gives no answer on them. Formal checks of our own (`make mutants-formal`, `runs/mutants.rst`) prove each mutated unit equivalent to the original, from a zero start and with three parts of the management unit cut out.
 - The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as stated in `doc/plan.rst` and `doc/interface.rst`; the clause text was not at hand to check them against.
 - The resizer judges the nets it changes by estimates, and the routed ECO therefore places buffers by rule from the extracted figures and runs twice (`doc/plan.rst`, Floorplan). With wire figures fitted to the extraction, `run8` reached detailed routing at -0.231 ns on the global-route estimate and read -0.222 ns extracted (`run7`: -0.632 ns), and its rounds placed 115 and 30 drivers by rule (`run7`: 440 and 30). The rounds' thresholds (0.4 ns edges within 0.1 ns of missing setup, 0.16 ns register clock edges) were set from the figures of `run6` and `run7`, not derived. In `run8` the first round's own estimate read +0.033 ns and its extraction -0.164 ns, so the second round is still needed.
 - The tree stage builds the whole clock tree, so that neither routed ECO round of `run8` changed a clock cell or net (`runs/run8.rst`). It runs the tree builder with its insertion-delay balancing off, and the group balancing that takes its place put about 3,000 `sg13g2_buf_2` into `run8`'s tree, against 522 balance and lead buffers in `run7`; these were left in place.
 - Removing rebuffer chains once the design is routed globally crashed the router (`run7`, inside the incremental route and after it), so after global routing they are only reported and stay in place (one chain of four cells in `run7`, one of eight cells in `u_chien` in `run8`).
 - The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's.
-  On `run7`'s A final database with its extraction, `make sram-lead` reads 1.221 ns (slow) and 0.437 ns (fast), so the fast lead ends below 0.45 ns and the check fails there; SRAM input hold still passed the sign-off at every corner. The tree stage now aims at 0.50 ns; `run8` has not yet reached its final database.
+  On `run8`'s final databases with their extraction, `make sram-lead` reads 1.488 and 0.577 ns (A) and 1.482 and 0.576 ns (B) at the slow and fast corners, so the fast lead keeps its 0.45 ns (on `run7` it had ended at 0.437 ns).
 - Revision B takes four ECO rounds where A took two: three that repair what the flow's extraction reads over a limit, and a last one for what lies within 5% of one, since after the third round the flow's violator report left out an SRAM output 0.4 fF over its load limit. The 5% was chosen, not derived.
 - The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split, and two of those splits were the pins over 0.8 ns after the second round.
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
-- The RTL comparison passes, but 44 of its 31,095 compare points (the solvers' `b_delta` registers among them) rest on 20,000 random cycles rather than a proof.
+- The RTL comparison passes, but 44 of the 9,570 registers' next states (the solvers' `b_delta` registers among them) rest on 64 random runs of 20,000 cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI now places without timing (`GPL_MODE=wirelength`, 6.4 minutes at four threads against about 40 timing-driven). A clean clone of commit `fc1386a` passed all eight CI steps in 1,789 s (30 minutes) at three threads, beside a twelve-thread flow run on the same machine; it has not been timed on an idle machine at the default thread count.
+- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; a clean clone of commit `92421c6` passed all eight CI steps in 926 s (15.4 minutes) at three threads, beside `run8` at twelve threads on the same machine. CI has not been timed on an idle machine at the default thread count.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
-- `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run7` the derate was worth up to 0.346 ns of input setup at the slow corner, which the chip must apply itself). On `run7` every figure agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
+- `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run8` the derate was worth up to 0.309 ns of input setup at the slow corner, which the chip must apply itself). On `run8` every figure of both revisions agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
+- Side by side, the two sign-off runs of `make signoff` ran out of the machine's 47 GB on `run8`, and the kernel ended revision B's run; B's sign-off was run again alone (`make signoff-b`), and `make signoff` and `make release` now run the two levels one after the other.
+- Workload power rose from 151.9 mW (`run7`) to 160.7 mW (`run8`), of which the sign-off counts 56.7 mW as clock power; the tree's 3,000 balance buffers are the likely cause, but the power was not broken down by cell group to show it.
 
 ## Targets and results
 
+Revision A, `run8`; "sign-off" is the whole sign-off run of `make signoff BUILD=build/run8` (`runs/signoff.csv`).
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: final sign-off +0.059 ns worst setup slack (placed +0.038 ns with ideal clocks, after the tree -0.071 ns, after global-route repair -0.505 ns, extracted before the ECO -0.632 ns, after the first ECO round -0.031 ns, final +0.056 ns in the flow's own report) | `run7`, final sign-off run |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: +0.105 ns worst setup slack at sign-off (after the tree +0.039 ns, after global-route repair -0.231 ns, extracted before the routed ECO -0.222 ns, after the first round -0.164 ns, final +0.104 ns in the flow's own report) | `run8`, sign-off |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
-| pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all twelve runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; sign-off hold met in both modes at every corner, worst +0.028 ns (fast) | `run7`, final sign-off run |
-| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.263 ns and 0.494 ns after the tree | `run7`, tree stage |
-| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc`, from the mean clock arrival after the tree; every port register within 0.5 ns of that mean: at most 0.262 ns in `func` (slow corner), 0.546 ns in `shift` (1.2 ns allowed) | `run7`, final sign-off run |
-| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner | `run7`, final sign-off run |
-| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 100.67 ps | `run7`, final sign-off run |
-| modes | functional and scan shift | both modes timed by the whole sign-off run; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run7` |
-| outline | 1.6:1, long side west-east, 48% utilization | 2,649.12 x 1,655.64 um core, 1.600:1, 48.07% at the floorplan, 58% final | `run7` (`make check-floorplan`'s script on the final database) |
-| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 7.98 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run7`, final sign-off run |
-| static IR drop | 3% per rail | 0.153% (1.835 mV) at 151.9 mW of workload power, fed over all TopMetal1 block pins | `run7`, final sign-off run |
-| size | about 34,000 cells planned | 99,987 cells, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000 logic cells), 9,584 registers | synthesis of `run7` (sign-off size check) |
+| pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all runs |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; hold met in both modes at every corner, worst +0.028 ns (fast) | `run8`, sign-off |
+| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.488 ns and 0.577 ns on the final database with its extraction; worst SRAM input hold slack 0.295 ns at the fast corner | `run8`, `make sram-lead` |
+| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc` from the mean clock arrival; every port register within 0.5 ns of that mean: at most 0.313 ns in `func` (slow corner), 0.375 ns in `shift` (1.2 ns allowed) | `run8`, sign-off |
+| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner (worst 1.169 ns, slow) | `run8`, sign-off |
+| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 93.6 ps; clock pins driven by a root buffer beside each clock port | `run8`, sign-off and tree stage |
+| modes | functional and scan shift | both modes timed by the sign-off; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run8`, sign-off and `make scan-shift` |
+| outline | 1.6:1, long side west-east, 48% utilization, fixed at the freeze | die 2,669.28 x 1,678.32 um (4,479,906 um2), core 2,649.12 x 1,655.64 um, 1.600:1, 48.07% at the floorplan, 59% final; the die-area and aspect goals pass | `run8`, sign-off goals and `make check-floorplan` |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 8.01 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run8`, sign-off |
+| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.884 mV) on `VSS`, at 160.7 mW of workload power, fed over all TopMetal1 block pins | `run8`, sign-off |
+| size | about 34,000 cells planned | 99,987 cells after synthesis, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000), 9,584 registers; 128,482 placed cells in the final database | `run8`, sign-off size check |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20; the two survivors proved equivalent by `make mutants-formal` | sign-off mutant check, `runs/mutants.rst` |
-| RTL comparison | final netlist matches the RTL | met; 44 of 31,095 compare points rest on 20,000 random cycles | `run7`, final sign-off run |
-| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run7`, final sign-off run |
+| RTL comparison | final netlist matches the RTL | met; 44 of 9,570 register next states rest on 64 random runs of 20,000 cycles | `run8`, sign-off |
+| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run8`, sign-off |
 
 ### Revision B
 
+Revision B, `run8`; "sign-off" is `make signoff-b BUILD=build/run8`'s whole sign-off run (`runs/signoff.csv`).
+
 | target | specification | measured | from |
 |---|---|---|---|
-| hold uncertainty | 60 ps, hold at the slow and fast corners | 60 ps in `eco/dsrx_b.sdc` and in B's limits; sign-off hold met in both modes at every corner, worst +0.020 ns (`shift`, fast), +0.028 ns in `func` | `run7` B, sign-off |
-| max transition | 0.8 ns on every net | no pin over 0.8 ns, no load or fanout miss at any corner; worst 0.747 ns, and 60.5 of 64 fF at an SRAM output (3,263 pins over on A's database at the start) | `run7` B, sign-off |
-| setup | not negative | +0.101 ns (A: +0.059 ns) | `run7` B, sign-off |
-| instances touched | at most 4% | 2,254 of 127,578 (1.77%): 1,636 added, 526 resized, 92 moved, none removed | `run7` B, sign-off (`frozen`); `make check-eco` reads 2,228 of A's 125,887 (1.77%) |
-| hold buffers | under 8% of the standard-cell area | 1.26% (23,781 um2 of 1,885,552 um2, A's included); the ECO's own 133 take 1,646 um2 | `run7` B, `make check-eco` |
-| macros, clock tree, flops | in place | no macro or flop moved, resized or removed; the tree's cells unchanged but for one `sg13g2_buf_16` on the clock port's net, ahead of the tree's three first cells (listed in `[frozen]` with its reason) | `run7` B, sign-off (`frozen`) and `make check-eco` |
-| outline, pins, latency | as A | outline, ports, pins and pin order unchanged; latency 106 cycles in every run of the bench, on RTL and on B's final netlist | `run7` B, sign-off |
-| equivalence | | B's final netlist proved equal to the synthesised netlist (`equiv`), and its logic equal to A's but for buffers and sizes (`frozen`); the RTL comparison passes with the same 44 points on random cycles as A | `run7` B, sign-off |
-| static IR drop | 3% per rail | 0.153% (1.836 mV) at 153.3 mW | `run7` B, sign-off |
+| hold uncertainty | 60 ps, hold at the slow and fast corners | 60 ps in `eco/dsrx_b.sdc` and in B's limits; hold met in both modes at every corner, worst +0.028 ns (fast) | `run8` B, sign-off |
+| max transition | 0.8 ns on every net | no pin over 0.8 ns or its own lower limit, and no load or fanout miss, at any corner; 58.7 of 64 fF at an SRAM output (worst 1.18 ns on A's database under B's constraints) | `run8` B, sign-off |
+| setup | not negative | +0.167 ns (A: +0.105 ns) | `run8` B, sign-off |
+| instances touched | at most 4% | 1.37% in the sign-off's `frozen` check; `make check-eco` reads 1,768 of A's 128,493 (1.38%): 1,389 added, 379 resized or moved, none removed | `run8` B, sign-off and `make check-eco` |
+| hold buffers | under 8% of the standard-cell area | 0.216% (347 buffers, 4,115 um2 of 1,902,101 um2, A's included); the ECO's own 70 take 599 um2 | `run8` B, `make check-eco` |
+| macros, clock tree, flops | in place | no macro or flop moved, resized or removed, and no change to the clock tree (the `frozen` check's `clock_tree` item: 0 changes; `[frozen]` lists no clock cell) | `run8` B, sign-off and `make check-eco` |
+| outline, pins, latency | as A | outline, ports, pins and pin order unchanged; latency 106 cycles in every run of the bench | `run8` B, sign-off |
+| equivalence | | B's final netlist proved equal to the synthesised netlist (`equiv`), and its logic equal to A's but for buffers and sizes (`frozen`: 0 logic changes); the RTL comparison passes with the same 44 registers on random cycles as A | `run8` B, sign-off |
+| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.890 mV) on `VSS`, at 161.9 mW | `run8` B, sign-off |
+| SRAM clock branch | as A | 1.482 ns slow, 0.576 ns fast; worst SRAM input hold slack 0.272 ns at the fast corner | `run8` B, `make sram-lead` |
 
 ## Documents
 
