@@ -105,7 +105,7 @@ Hold is not judged before the clock tree.
 
    * - ``run8``
      - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads, from an empty build folder; the release run
-     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS; the ``--release`` verdict not yet taken
+     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
      - +0.031 placed, +0.039 after the tree, -0.231 after global-route repair, -0.222 extracted before the ECO, -0.164 after the first ECO round, +0.104 final (flow), +0.105 (sign-off)
      - 0.000 placed, 0.000 after the tree, -1.145 after global-route repair, -1.230 before the ECO, -0.201 after the first round, 0.000 final
      - +0.049 after the tree (fast), +0.019 extracted before the ECO, +0.031 final (flow), +0.028 at sign-off

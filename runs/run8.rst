@@ -3,7 +3,7 @@ run8: closure at its causes, from a clean checkout at 12 threads
 
 This run is ``make signoff BUILD=build/run8`` in a clean clone of the repository (``/work/run8``, its build folder on the cache disk), at the 12 threads that the Makefile now pins.
 It is the first run of the flow in which the outline is fixed, the estimates use wire figures fitted to the extraction, and the clock tree is built whole in the tree stage, so that neither routed ECO touches the clock.
-Both revisions are signed off on it (SIGNOFF PASS), and the project's own checks pass; the release verdicts (``--release``) had not been taken when this record was written.
+Both revisions are signed off on it (SIGNOFF PASS), and the project's own checks pass; with the release bars (``make release``), ``dsrx`` gave SIGNOFF PASS and ``dsrx_b``'s run had not ended when this record was written.
 
 How the run went
 ----------------
@@ -317,6 +317,13 @@ B's sign-off was run again alone with ``make signoff-b BUILD=build/run8`` (12 jo
      - 129,871
 
 The own checks of ``make signoff`` passed on A's final database (floorplan: 48.07% at the floorplan, 1.600:1, 11 macros legal, 9,584 scan flops in 17 chains of at most 599; scan shift through every chain in 672 cycles; the four-state reset check) and, in ``make signoff-b``, on B's (``make check-eco``, the floorplan check and the scan shift).
+
+``make release BUILD=build/run8`` then ran ``signoff run --release`` on the same build, A first, alone at 12 jobs, and read for A::
+
+    SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check passing (19 of 19 figures within 2% of ``runs/signoff.csv``).
+B's release run had not ended when this record was written.
 
 Hand-off
 --------

@@ -11,10 +11,10 @@ The picture shows the final database of run `run8`: the codeword buffer's nine t
 
 ## Status
 
-**Status: revisions A and B signed off (SIGNOFF PASS) on run `run8`; release 1.0 is not yet signed off with the release bars (`--release`), whose runs had not ended at this commit.**
+**Status: revisions A and B signed off (SIGNOFF PASS) on run `run8`; with the release bars (`--release`), `dsrx` gave SIGNOFF PASS and `dsrx_b`'s run had not ended at this commit, so release 1.0 is not yet signed off.**
 `run8` is `make signoff BUILD=build/run8` in a clean clone of commit `7198150` at the pinned 12 threads, from an empty build folder through synthesis, the placement, the clock tree, routing, two routed ECO rounds, A's final database and GDS, revision B's four ECO rounds and its GDS, with no hand step between stages (`runs/run8.rst`).
 Its whole sign-off runs (`signoff run --record`) gave SIGNOFF PASS for `dsrx` (revision A, 29 checks passed, 5 not applicable) and for `dsrx_b` (revision B, 30 checks passed, 4 not applicable; after the first try ran out of memory beside A's, it was run again alone with `make signoff-b`), and the project's own checks passed on both final databases: floorplan, scan shift, four-state reset check, and for B `make check-eco`.
-The release verdicts are not yet taken: `signoff` refuses `--record` together with `--release` (a release compares its figures with the record), so the first release try inside `make signoff` ended at once; `make release`, which runs `signoff run --release` for both levels after the record, was written and started on the same build afterwards.
+The release verdicts are not yet taken: `signoff` refuses `--record` together with `--release` (a release compares its figures with the record), so the first release try inside `make signoff` ended at once; `make release`, which runs `signoff run --release` for both levels after the record, was written and started on the same build afterwards, and gave `SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (the record check among the 30); `dsrx_b`'s release run was still going at this commit.
 `make handoff` on the same build wrote both revisions' hand-off views and passed: the Liberty models at three corners agree with the flat timing within 2 ps and the LEF pins with the GDS pin shapes (`doc/integration.rst`, Revisions and views).
 The figures below are `run8`'s and come from commit `7198150`; the commits after it change the documents, the Makefile's sign-off, release and hand-off targets and one script (`scripts/gds_margins.py`), and no file that a stage or a sign-off check reads.
 The tag `v1.0` is not set, because the release verdicts are not taken.
@@ -55,7 +55,7 @@ Each is written down where it belongs:
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of the 9,570 registers' next states (the solvers' `b_delta` registers among them) rest on 64 random runs of 20,000 cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; a clean clone of commit `92421c6` passed all eight CI steps in 926 s (15.4 minutes) at three threads, beside `run8` at twelve threads on the same machine. CI has not been timed on an idle machine at the default thread count.
+- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; clean clones of commits `92421c6` and `79c595a` passed all eight CI steps in 926 s and 831 s (15.4 and 13.9 minutes) at three threads, beside `run8`'s flow and release runs at twelve threads on the same machine. CI has not been timed on an idle machine at the default thread count.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
 - `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run8` the derate was worth up to 0.309 ns of input setup at the slow corner, which the chip must apply itself). On `run8` every figure of both revisions agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 - Side by side, the two sign-off runs of `make signoff` ran out of the machine's 47 GB on `run8`, and the kernel ended revision B's run; B's sign-off was run again alone (`make signoff-b`), and `make signoff` and `make release` now run the two levels one after the other.
