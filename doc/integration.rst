@@ -6,7 +6,8 @@ The raw line from the SerDes gearbox enters on the west edge, the two MAC lanes 
 This note gives what the chip needs to place, connect, time and test it.
 What the ports do is specified in the interface document (*motmot-dsrx interface*), and the plan (*motmot-dsrx plan*) derives the outline, the grid and the clock tree.
 
-Every measured figure below comes from ``run8``, the release run, on its final databases (``build/run8/final.odb`` for revision A, ``build/run8/b/final.odb`` for revision B), unless a table names another run.
+Every measured figure below comes from ``run8`` on its final databases (``build/run8/final.odb`` for revision A, ``build/run8/b/final.odb`` for revision B), unless a table names another run.
+``run9``, the release run of 1.0, built the same stages from the same inputs, and each stage's slack figures that were compared, both sign-off runs' figures and the record came out the same; its ``make handoff`` printed the same insertion delays of both revisions (the two tables below were compared figure by figure), SRAM clock lead, view comparison and distances from the die edge. The other tables were not compared line by line with ``run9``'s figure logs.
 The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title; ``make handoff BUILD=build/run8`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run8/handoff``.
 
 Outline and placement

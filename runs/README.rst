@@ -104,8 +104,8 @@ Hold is not judged before the clock tree.
      - 2,589,598 with macros, 59% final
 
    * - ``run8``
-     - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads, from an empty build folder; the release run
-     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - frozen RTL; outline fixed at the freeze, fitted wire figures, clock root buffer, trunk repeaters and leaves built in the tree stage, routed ECOs without clock changes; ``make signoff`` in a clean clone at 12 threads, from an empty build folder
+     - final database, GDS, views and whole sign-off runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release`` for A (the build folder was lost with its machine before B's release run ended)
      - +0.031 placed, +0.039 after the tree, -0.231 after global-route repair, -0.222 extracted before the ECO, -0.164 after the first ECO round, +0.104 final (flow), +0.105 (sign-off)
      - 0.000 placed, 0.000 after the tree, -1.145 after global-route repair, -1.230 before the ECO, -0.201 after the first round, 0.000 final
      - +0.049 after the tree (fast), +0.019 extracted before the ECO, +0.031 final (flow), +0.028 at sign-off
@@ -114,10 +114,28 @@ Hold is not judged before the clock tree.
      - 2,583,151 with macros, 59% final
    * - ``run8`` B
      - as ``run8``; the B stepping (60 ps hold uncertainty, 0.8 ns transition) in four routed ECO rounds on its final database
-     - final database, GDS, views and whole sign-off run; SIGNOFF PASS; the ``--release`` verdict not yet taken
+     - final database, GDS, views and whole sign-off run; SIGNOFF PASS; the ``--release`` verdict not taken
      - +0.104 at the start (flow), +0.130 after round 1, +0.161 after rounds 2 to 4 (flow), +0.167 (sign-off)
      - 0.000 at every round
      - +0.011 at the start (flow, 60 ps), +0.031 final (flow), +0.028 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,606,147 with macros, 59% final
+   * - ``run9``
+     - as ``run8`` (commit ``83cf005``, no stage input changed); ``make signoff`` and ``make release`` in a clean clone at 12 threads, from an empty build folder; the release run of 1.0
+     - final database, GDS, views, whole sign-off runs and release runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - every figure as ``run8``: -0.222 extracted before the ECO, -0.164 after the first round, +0.104 final (flow), +0.105 (sign-off)
+     - as ``run8``
+     - as ``run8``: +0.019 before the ECO, +0.031 final (flow), +0.028 at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,583,151 with macros, 59% final
+   * - ``run9`` B
+     - as ``run8`` B
+     - final database, GDS, views, whole sign-off run and release run; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - every figure as ``run8`` B: +0.161 after rounds 2 to 4 (flow), +0.167 (sign-off)
+     - 0.000 at every round
+     - as ``run8`` B: +0.031 final (flow), +0.028 at sign-off
      - 0 (incremental global route)
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,606,147 with macros, 59% final
@@ -137,4 +155,5 @@ Records
    run7
    run7_b
    run8
+   run9
    mutants

@@ -3,7 +3,7 @@ run8: closure at its causes, from a clean checkout at 12 threads
 
 This run is ``make signoff BUILD=build/run8`` in a clean clone of the repository (``/work/run8``, its build folder on the cache disk), at the 12 threads that the Makefile now pins.
 It is the first run of the flow in which the outline is fixed, the estimates use wire figures fitted to the extraction, and the clock tree is built whole in the tree stage, so that neither routed ECO touches the clock.
-Both revisions are signed off on it (SIGNOFF PASS), and the project's own checks pass; with the release bars (``make release``), ``dsrx`` gave SIGNOFF PASS and ``dsrx_b``'s run had not ended when this record was written.
+Both revisions are signed off on it (SIGNOFF PASS), and the project's own checks pass; with the release bars (``make release``), ``dsrx`` gave SIGNOFF PASS, and ``dsrx_b``'s release run never ended, as its build folder was lost with the machine; the release run of 1.0 is ``run9`` (``runs/run9.rst``), which reproduced this run's figures.
 
 How the run went
 ----------------
@@ -323,7 +323,7 @@ The own checks of ``make signoff`` passed on A's final database (floorplan: 48.0
     SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with the record check passing (19 of 19 figures within 2% of ``runs/signoff.csv``).
-B's release run had not ended when this record was written.
+B's release run had not ended when the session that ran it stopped, and the machine, with ``run8``'s build folder, was replaced before it could be run again; B's release verdict was therefore never taken on ``run8``. The whole flow was run again as ``run9`` (``runs/run9.rst``), which reproduced every figure here and took both release verdicts.
 
 Hand-off
 --------

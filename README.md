@@ -7,17 +7,17 @@ Configuration arrives in band, in frames addressed to the management LLID.
 
 ![dsrx, final database](runs/layout_final.png)
 
-The picture shows the final database of run `run8`: the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and the standard cells with repair, tie and antenna cells. Pins are in red.
+The picture shows the final database of the release run `run9` (byte for byte the picture of `run8`): the codeword buffer's nine two-port SRAMs in the south (five against the edge and four in an inner row, all with their pins facing north, the canyon of the outer row's capture and correction flops between them), the two bitmap SRAMs on the north edge from the north-east corner, and the standard cells with repair, tie and antenna cells. Pins are in red.
 
 ## Status
 
-**Status: revisions A and B signed off (SIGNOFF PASS) on run `run8`; with the release bars (`--release`), `dsrx` gave SIGNOFF PASS and `dsrx_b`'s run had not ended at this commit, so release 1.0 is not yet signed off.**
-`run8` is `make signoff BUILD=build/run8` in a clean clone of commit `7198150` at the pinned 12 threads, from an empty build folder through synthesis, the placement, the clock tree, routing, two routed ECO rounds, A's final database and GDS, revision B's four ECO rounds and its GDS, with no hand step between stages (`runs/run8.rst`).
-Its whole sign-off runs (`signoff run --record`) gave SIGNOFF PASS for `dsrx` (revision A, 29 checks passed, 5 not applicable) and for `dsrx_b` (revision B, 30 checks passed, 4 not applicable; after the first try ran out of memory beside A's, it was run again alone with `make signoff-b`), and the project's own checks passed on both final databases: floorplan, scan shift, four-state reset check, and for B `make check-eco`.
-The release verdicts are not yet taken: `signoff` refuses `--record` together with `--release` (a release compares its figures with the record), so the first release try inside `make signoff` ended at once; `make release`, which runs `signoff run --release` for both levels after the record, was written and started on the same build afterwards, and gave `SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (the record check among the 30); `dsrx_b`'s release run was still going at this commit.
-`make handoff` on the same build wrote both revisions' hand-off views and passed: the Liberty models at three corners agree with the flat timing within 2 ps and the LEF pins with the GDS pin shapes (`doc/integration.rst`, Revisions and views).
-The figures below are `run8`'s and come from commit `7198150`; the commits after it change the documents, the Makefile's sign-off, release and hand-off targets and one script (`scripts/gds_margins.py`), and no file that a stage or a sign-off check reads.
-The tag `v1.0` is not set, because the release verdicts are not taken.
+**Status: release 1.0, signed off. `make release` gave SIGNOFF PASS with the release bars (`--release`) for revision A (`dsrx`) and revision B (`dsrx_b`) on the release run `run9`, with nothing open; the figures come from commit `83cf005`, and the tag `v1.0` is on the commit that records the verdicts.**
+`run9` is `make signoff BUILD=build/run9` and then `make release BUILD=build/run9` in a clean clone of commit `83cf005` at the pinned 12 threads, from an empty build folder through synthesis, the placement, the clock tree, routing, two routed ECO rounds, A's final database and GDS, revision B's four ECO rounds and its GDS, with no hand step between stages (`runs/run9.rst`).
+Its whole sign-off runs (`signoff run --record`) gave `SIGNOFF PASS dsrx: 29 passed` and `SIGNOFF PASS dsrx_b: 30 passed`, and the project's own checks passed on both final databases: floorplan, scan shift, four-state reset check, and for B `make check-eco`.
+The release runs then gave `SIGNOFF PASS dsrx: 30 passed; not applicable: frozen, rebuilt, levels, faults` (19 of 19 figures within the record's bounds) and `SIGNOFF PASS dsrx_b: 31 passed; not applicable: rebuilt, levels, faults` (20 of 20), each comparing its figures with `runs/signoff.csv`.
+`make handoff` on the same build wrote both revisions' hand-off views and passed: the Liberty models at three corners agree with the flat timing (736 figures a corner in each revision, none beyond 5% or 20 ps) and the LEF pins with the GDS pin shapes (`doc/integration.rst`, Revisions and views).
+`run9` reproduced `run8` (`runs/run8.rst`): each stage's worst and total slack and design area that were compared, the sign-off figures listed in `runs/run9.rst`, `runs/signoff.csv` (written byte for byte the same) and the layout picture (the same file) are equal; `run8`'s build folder was lost with its machine before revision B's release verdict was taken, which is why the release run is `run9`.
+The commits after `83cf005` change only the documents.
 
 Open or not run, each said again where it belongs below:
 
@@ -55,7 +55,7 @@ Each is written down where it belongs:
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of the 9,570 registers' next states (the solvers' `b_delta` registers among them) rest on 64 random runs of 20,000 cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; clean clones of commits `92421c6` and `79c595a` passed all eight CI steps in 926 s and 831 s (15.4 and 13.9 minutes) at three threads, beside `run8`'s flow and release runs at twelve threads on the same machine. CI has not been timed on an idle machine at the default thread count.
+- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; clean clones of commits `92421c6` and `79c595a` passed all eight CI steps in 926 s and 831 s (15.4 and 13.9 minutes) at three threads, beside `run8`'s flow and release runs at twelve threads on the same machine. A clean clone of `83cf005`, the release run's commit, passed in 801 s at three threads beside `run9`. CI has not been timed on an idle machine at the default thread count.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
 - `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run8` the derate was worth up to 0.309 ns of input setup at the slow corner, which the chip must apply itself). On `run8` every figure of both revisions agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 - Side by side, the two sign-off runs of `make signoff` ran out of the machine's 47 GB on `run8`, and the kernel ended revision B's run; B's sign-off was run again alone (`make signoff-b`), and `make signoff` and `make release` now run the two levels one after the other.
@@ -63,51 +63,51 @@ Each is written down where it belongs:
 
 ## Targets and results
 
-Revision A, `run8`; "sign-off" is the whole sign-off run of `make signoff BUILD=build/run8` (`runs/signoff.csv`).
+Revision A, `run9`, the release run; "sign-off" is the whole sign-off run of `make signoff BUILD=build/run9` (`runs/signoff.csv`), and `make release` on the same build passed with the release bars. Every figure equals `run8`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: +0.105 ns worst setup slack at sign-off (after the tree +0.039 ns, after global-route repair -0.231 ns, extracted before the routed ECO -0.222 ns, after the first round -0.164 ns, final +0.104 ns in the flow's own report) | `run8`, sign-off |
+| core clock | 137.5 MHz (7.2727 ns), slow corner, 5% OCV, 220 ps setup uncertainty | met: +0.105 ns worst setup slack at sign-off (after the tree +0.039 ns, after global-route repair -0.231 ns, extracted before the routed ECO -0.222 ns, after the first round -0.164 ns, final +0.104 ns in the flow's own report) | `run9`, sign-off |
 | sustained throughput, 16 errors in every codeword | at most 27.3 cycles a codeword | 27.298 | sign-off bench, `workload` run |
 | pin-to-pin latency | at most 110 cycles, constant | 106 in every run | sign-off bench, all runs |
-| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; hold met in both modes at every corner, worst +0.028 ns (fast) | `run8`, sign-off |
-| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.488 ns and 0.577 ns on the final database with its extraction; worst SRAM input hold slack 0.295 ns at the fast corner | `run8`, `make sram-lead` |
-| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc` from the mean clock arrival; every port register within 0.5 ns of that mean: at most 0.313 ns in `func` (slow corner), 0.375 ns in `shift` (1.2 ns allowed) | `run8`, sign-off |
-| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner (worst 1.169 ns, slow) | `run8`, sign-off |
-| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 93.6 ps; clock pins driven by a root buffer beside each clock port | `run8`, sign-off and tree stage |
-| modes | functional and scan shift | both modes timed by the sign-off; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run8`, sign-off and `make scan-shift` |
-| outline | 1.6:1, long side west-east, 48% utilization, fixed at the freeze | die 2,669.28 x 1,678.32 um (4,479,906 um2), core 2,649.12 x 1,655.64 um, 1.600:1, 48.07% at the floorplan, 59% final; the die-area and aspect goals pass | `run8`, sign-off goals and `make check-floorplan` |
-| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 8.01 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run8`, sign-off |
-| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.884 mV) on `VSS`, at 160.7 mW of workload power, fed over all TopMetal1 block pins | `run8`, sign-off |
-| size | about 34,000 cells planned | 99,987 cells after synthesis, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000), 9,584 registers; 128,482 placed cells in the final database | `run8`, sign-off size check |
+| hold uncertainty | 40 ps (A), 60 ps (B) | 40 ps in the SDC; hold met in both modes at every corner, worst +0.028 ns (fast) | `run9`, sign-off |
+| SRAM clock branch (R4) | about 1.0 ns ahead at slow, at least 0.45 ns at fast | 1.488 ns and 0.577 ns on the final database with its extraction; worst SRAM input hold slack 0.295 ns at the fast corner | `run9`, `make sram-lead` |
+| input and output delay | 2.6 ns in, 3.6 ns out | constrained in `flow/dsrx_func.sdc` from the mean clock arrival; every port register within 0.5 ns of that mean: at most 0.313 ns in `func` (slow corner), 0.375 ns in `shift` (1.2 ns allowed) | `run9`, sign-off |
+| max transition | 1.2 ns (A), 0.8 ns (B) | met at 1.2 ns: no pin over the transition, load or fanout limit at any corner (worst 1.169 ns, slow) | `run9`, sign-off |
+| clock tree | fanout of 8, clock slew at most 150 ps at typical | every clock driver at 8 loads or fewer; clock slew at most 93.6 ps; clock pins driven by a root buffer beside each clock port | `run9`, sign-off and tree stage |
+| modes | functional and scan shift | both modes timed by the sign-off; 9,584 scan flops in 16 + 1 chains of at most 599, shift simulated through every chain of the final netlist | `run9`, sign-off and `make scan-shift` |
+| outline | 1.6:1, long side west-east, 48% utilization, fixed at the freeze | die 2,669.28 x 1,678.32 um (4,479,906 um2), core 2,649.12 x 1,655.64 um, 1.600:1, 48.07% at the floorplan, 59% final; the die-area and aspect goals pass | `run9`, sign-off goals and `make check-floorplan` |
+| routing | signals on Metal1 to Metal5, no overflow before detailed routing | global route with no overflow; detailed routing and both routed ECO rounds with no router or antenna violation, 8.01 m of wire on Metal2 to Metal5; sign-off routing, antenna and LVS pass, DRC passes the kit's main rules (extra rules and density not run) | `run9`, sign-off |
+| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.884 mV) on `VSS`, at 160.7 mW of workload power, fed over all TopMetal1 block pins | `run9`, sign-off |
+| size | about 34,000 cells planned | 99,987 cells after synthesis, of which 92,324 are logic cells without buffers and ties (sign-off bar 102,000), 9,584 registers; 128,482 placed cells in the final database | `run9`, sign-off size check |
 | line coverage, branch coverage | 90% | 99.0%, 98.8% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20; the two survivors proved equivalent by `make mutants-formal` | sign-off mutant check, `runs/mutants.rst` |
-| RTL comparison | final netlist matches the RTL | met; 44 of 9,570 register next states rest on 64 random runs of 20,000 cycles | `run8`, sign-off |
-| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run8`, sign-off |
+| RTL comparison | final netlist matches the RTL | met; 44 of 9,570 register next states rest on 64 random runs of 20,000 cycles | `run9`, sign-off |
+| gate-level simulation | bench on the synthesised and final netlists | both netlists pass (24 of 24 items) | `run9`, sign-off |
 
 ### Revision B
 
-Revision B, `run8`; "sign-off" is `make signoff-b BUILD=build/run8`'s whole sign-off run (`runs/signoff.csv`).
+Revision B, `run9`; "sign-off" is the whole sign-off run of revision B in `make signoff BUILD=build/run9` (`runs/signoff.csv`), and `make release` passed with the release bars. Every figure equals `run8`'s.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| hold uncertainty | 60 ps, hold at the slow and fast corners | 60 ps in `eco/dsrx_b.sdc` and in B's limits; hold met in both modes at every corner, worst +0.028 ns (fast) | `run8` B, sign-off |
-| max transition | 0.8 ns on every net | no pin over 0.8 ns or its own lower limit, and no load or fanout miss, at any corner; 58.7 of 64 fF at an SRAM output (worst 1.18 ns on A's database under B's constraints) | `run8` B, sign-off |
-| setup | not negative | +0.167 ns (A: +0.105 ns) | `run8` B, sign-off |
-| instances touched | at most 4% | 1.37% in the sign-off's `frozen` check; `make check-eco` reads 1,768 of A's 128,493 (1.38%): 1,389 added, 379 resized or moved, none removed | `run8` B, sign-off and `make check-eco` |
-| hold buffers | under 8% of the standard-cell area | 0.216% (347 buffers, 4,115 um2 of 1,902,101 um2, A's included); the ECO's own 70 take 599 um2 | `run8` B, `make check-eco` |
-| macros, clock tree, flops | in place | no macro or flop moved, resized or removed, and no change to the clock tree (the `frozen` check's `clock_tree` item: 0 changes; `[frozen]` lists no clock cell) | `run8` B, sign-off and `make check-eco` |
-| outline, pins, latency | as A | outline, ports, pins and pin order unchanged; latency 106 cycles in every run of the bench | `run8` B, sign-off |
-| equivalence | | B's final netlist proved equal to the synthesised netlist (`equiv`), and its logic equal to A's but for buffers and sizes (`frozen`: 0 logic changes); the RTL comparison passes with the same 44 registers on random cycles as A | `run8` B, sign-off |
-| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.890 mV) on `VSS`, at 161.9 mW | `run8` B, sign-off |
-| SRAM clock branch | as A | 1.482 ns slow, 0.576 ns fast; worst SRAM input hold slack 0.272 ns at the fast corner | `run8` B, `make sram-lead` |
+| hold uncertainty | 60 ps, hold at the slow and fast corners | 60 ps in `eco/dsrx_b.sdc` and in B's limits; hold met in both modes at every corner, worst +0.028 ns (fast) | `run9` B, sign-off |
+| max transition | 0.8 ns on every net | no pin over 0.8 ns or its own lower limit, and no load or fanout miss, at any corner; 58.7 of 64 fF at an SRAM output (worst 1.18 ns on A's database under B's constraints) | `run9` B, sign-off |
+| setup | not negative | +0.167 ns (A: +0.105 ns) | `run9` B, sign-off |
+| instances touched | at most 4% | 1.37% in the sign-off's `frozen` check; `make check-eco` reads 1,768 of A's 128,493 (1.38%): 1,389 added, 379 resized or moved, none removed | `run9` B, sign-off and `make check-eco` |
+| hold buffers | under 8% of the standard-cell area | 0.216% (347 buffers, 4,115 um2 of 1,902,101 um2, A's included); the ECO's own 70 take 599 um2 | `run9` B, `make check-eco` |
+| macros, clock tree, flops | in place | no macro or flop moved, resized or removed, and no change to the clock tree (the `frozen` check's `clock_tree` item: 0 changes; `[frozen]` lists no clock cell) | `run9` B, sign-off and `make check-eco` |
+| outline, pins, latency | as A | outline, ports, pins and pin order unchanged; latency 106 cycles in every run of the bench | `run9` B, sign-off |
+| equivalence | | B's final netlist proved equal to the synthesised netlist (`equiv`), and its logic equal to A's but for buffers and sizes (`frozen`: 0 logic changes); the RTL comparison passes with the same 44 registers on random cycles as A | `run9` B, sign-off |
+| static IR drop | 3% per rail | 0.083% (0.999 mV) on `VDD`, 0.074% (0.890 mV) on `VSS`, at 161.9 mW | `run9` B, sign-off |
+| SRAM clock branch | as A | 1.482 ns slow, 0.576 ns fast; worst SRAM input hold slack 0.272 ns at the fast corner | `run9` B, `make sram-lead` |
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the line format, the pipeline and latency table, the cell budget, the lock rules, clocking and the floorplan.
 - `doc/interface.rst`: ports, registers, management frames, MPCP time and resets, as seen from outside.
 - `doc/design_review.rst`: the review findings and the test or run that covers each.
-- `doc/integration.rst`: what the chip team needs to place, connect, time and test the block (figures of `run7`).
+- `doc/integration.rst`: what the chip team needs to place, connect, time and test the block (figures of `run8`, which `run9` reproduced).
 - `runs/README.rst`: the table of runs and their records.
 
 ## Building
