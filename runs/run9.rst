@@ -13,7 +13,7 @@ One command chain, started at 19:14:56 on a machine of the same kind with 15 cor
     make signoff BUILD=build/run9 > build/run9_signoff.log 2>&1
     make release BUILD=build/run9 > build/run9_release.log 2>&1
 
-A CI clone of ``83cf005`` ran beside it at three threads from 19:17 to 19:31 and passed all eight steps in 801 s.
+A CI clone of ``83cf005`` ran beside it at three threads from 19:17 to 19:31 and passed all eight steps in 801 s. After the release, a clean clone of ``7c008c8`` (this record's first commit) ran CI alone on the machine at the default 12 threads and passed all eight steps in 649 s.
 ``make handoff`` started when ``make signoff`` began its first sign-off run (21:35) and ran beside the sign-off runs at three threads.
 Nothing stopped, and no database was edited or touched by hand.
 
@@ -133,4 +133,3 @@ What was not run
 
 - The DRC's extra rule sets and density rules (the sign-off runs the kit's main rule set, as a release does over 10,000 cells).
 - No scan test patterns; no view comparison away from the models' own slews and loads.
-- CI was not timed on an idle machine.

@@ -55,7 +55,7 @@ Each is written down where it belongs:
 - B's 0.8 ns transition limit stands in `eco/dsrx_b.sdc`, because the locked limits fix 1.2 ns; the sign-off's electrical check reads it from the SDC.
 - The RTL comparison passes, but 44 of the 9,570 registers' next states (the solvers' `b_delta` registers among them) rest on 64 random runs of 20,000 cycles rather than a proof.
 - Up to `run4` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow that `run2` to `run4` show.
-- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; clean clones of commits `92421c6` and `79c595a` passed all eight CI steps in 926 s and 831 s (15.4 and 13.9 minutes) at three threads, beside `run8`'s flow and release runs at twelve threads on the same machine. A clean clone of `83cf005`, the release run's commit, passed in 801 s at three threads beside `run9`. CI has not been timed on an idle machine at the default thread count.
+- CI places without timing (`GPL_MODE=wirelength`), while `make` places with timing. The landing CI of commit `7198150`, a clean clone, passed in 1,430 s; clean clones of commits `92421c6` and `79c595a` passed all eight CI steps in 926 s and 831 s (15.4 and 13.9 minutes) at three threads, beside `run8`'s flow and release runs at twelve threads on the same machine. A clean clone of `83cf005`, the release run's commit, passed in 801 s at three threads beside `run9`. A clean clone of `7c008c8`, the commit that first recorded the release, passed all eight steps in 649 s (10.8 minutes) at the default 12 threads, alone on the machine.
 - The sign-off's DRC runs the kit's main rule set only, as a release does for a block of over 10,000 cells; the extra rule sets ran for over 1.5 hours on `run5`'s GDS without ending, and have not been run since. Density was not checked.
 - `make check-views` compares the Liberty views with the flat timing of the final database at each corner, both without the SDC's derate, since the models carry no on-chip variation (on `run8` the derate was worth up to 0.309 ns of input setup at the slow corner, which the chip must apply itself). On `run8` every figure of both revisions agreed within 2 ps. The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 - Side by side, the two sign-off runs of `make signoff` ran out of the machine's 47 GB on `run8`, and the kernel ended revision B's run; B's sign-off was run again alone (`make signoff-b`), and `make signoff` and `make release` now run the two levels one after the other.
