@@ -596,6 +596,7 @@ module dsrx_mgmt (
   dsrx_mgmt_regs u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .status_block_lock   (status_block_lock),
     .status_cw_lock      (status_cw_lock),
     .status_los          (status_los),

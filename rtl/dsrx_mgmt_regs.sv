@@ -2,6 +2,7 @@
 module dsrx_mgmt_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         status_block_lock,
   input  logic         status_cw_lock,
@@ -37,8 +38,19 @@ module dsrx_mgmt_regs (
   logic [31:0] uncorrectable;
 
   // Writable registers
+  // They hold their value but in a cycle with a register write, so their
+  // clock is gated on any slot's write valid (plan, Power).
+  logic write_clk;
+
+  dsrx_cg u_write_cg (
+    .clk         (clk),
+    .enable      (|write_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
   // Slots are applied in order, so the later of two writes to one address wins.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_cwsync  <= 8'h42;
       mgmt_llid   <= 15'h7FFD;
