@@ -1,10 +1,13 @@
-# Revision B, last round: nets within 5% of the transition limit and SRAM
-# outputs within 5% of their load limit
+# Revision B, last round: nets within 2% of the transition limit and SRAM
+# outputs within 2% of their load limit
 #
 # The rounds of eco/b_eco.tcl repair what the flow's extraction reads over a
 # limit. The sign-off extracts the layout again, and the two can differ by a
 # few picoseconds or a fraction of a femtofarad, so this round buffers what
-# lies within 5% of a limit on the last round's extraction.
+# lies within 2% of a limit on the last round's extraction. The margin is the
+# resolution of the flow's violator report, 1 fF of 64 fF (1.6%) and 0.01 ns
+# of 0.8 ns (1.3%), since the sign-off has read the same capacitance and
+# faster edges in every run (plan, Routed ECO thresholds).
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/extract.tcl
@@ -65,9 +68,9 @@ estimate_parasitics -placement
 read_corners $parasitics
 eco_report_stage $stage "routed, extracted, B constraints"
 
-# Transition within 5% of the limit. Small buffers are sized up by the
+# Transition within 2% of the limit. Small buffers are sized up by the
 # resizer below, as in the other rounds.
-set_max_transition 0.76 [current_design]
+set_max_transition 0.784 [current_design]
 report_check_types -max_slew -violators > ${prefix}_slew_near.txt
 set drivers [dict create]
 dict for {name reason} [eco_limit_drivers ${prefix}_slew_near.txt] {
@@ -81,7 +84,7 @@ dict for {name reason} [eco_limit_drivers ${prefix}_slew_near.txt] {
     dict set drivers $name $reason
 }
 
-# SRAM outputs over 95% of their Liberty load limit of 0.064 pF. The
+# SRAM outputs over 98% of their Liberty load limit of 0.064 pF. The
 # resizer's violator report leaves out a miss of under a femtofarad, so each
 # output net's total capacitance is read from report_net.
 set net_report ${prefix}_sram_nets.txt
@@ -115,7 +118,7 @@ if {[dict size $capacitance] != [llength $sram_outputs] / 2} {
 }
 set near_sram 0
 foreach {pin_name net_name} $sram_outputs {
-    if {[dict get $capacitance $net_name] > 0.95 * 0.064} {
+    if {[dict get $capacitance $net_name] > 0.98 * 0.064} {
         dict set drivers $pin_name capacitance
         incr near_sram
     }

@@ -47,7 +47,9 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_corners $build/eco/12_drt
 report_stage "routed, extracted"
-eco_report_register_clocks 13_eco 0.16
+# 150 ps at typical times the smallest slow-to-typical ratio seen, 1.18
+# (plan, Routed ECO thresholds)
+eco_report_register_clocks 13_eco 0.17
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt
 report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > $build/reports/eco_setup_before.txt
 

@@ -26,7 +26,9 @@ proc eco_snapshot {} {
 # the unchanged nets and placement estimates of the changed ones.
 proc eco_repair {stage prefix} {
     eco_report_stage $stage "routed, extracted"
-    eco_report_register_clocks $stage 0.16
+    # 150 ps at typical times the smallest slow-to-typical ratio seen, 1.18
+    # (plan, Routed ECO thresholds)
+    eco_report_register_clocks $stage 0.17
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv_before.txt
     report_checks -path_delay max -group_path_count 10 -scenes slow -digits 3 -fields {slew cap fanout} > ${prefix}_setup_before.txt
     set drivers [eco_limit_drivers ${prefix}_drv_before.txt]
