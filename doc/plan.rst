@@ -347,7 +347,49 @@ Constraints
 Each mode has an SDC of its own, ``flow/dsrx_func.sdc`` and ``flow/dsrx_shift.sdc``.
 Revision B reads ``eco/dsrx_b.sdc`` after either one, which sets its hold uncertainty and transition limit and adds no exception.
 Besides the clocks, port budgets and electrical settings, each mode holds six path exceptions, and the two modes hold three case analyses between them.
-The sign-off of ``run9`` counts these 15 exceptions in both revisions, and 2,612 excepted endpoints, each counted once for every exception that covers it (16 in ``func`` and 2,596 in ``shift``). The sign-off of ``run11`` counts 2,634, and the 22 more were not traced to their cells.
+The sign-off of ``run9`` counts these 15 exceptions in both revisions, and 2,612 excepted endpoints, each counted once for every exception that covers it (16 in ``func`` and 2,596 in ``shift``).
+The sign-off of ``run11`` counts 2,634.
+We traced each exception on ``run11``'s final database with OpenSTA, one mode a session at the slow corner, collecting the distinct endpoints of the paths that each one covers.
+The sign-off gives only the total, which our counts match.
+
+.. list-table:: Endpoints covered by each exception, ``run11`` final database (each count holds for the max delay and again for its hold cut)
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - endpoints
+     - which
+   * - ``func``
+     - reset ports
+     - 6
+     - ``RESET_B`` of both stages of the two reset synchronisers, and the input of each test-mode bypass gate
+   * - ``func``
+     - ``clk_core`` to ``clk_ref``
+     - 1
+     - ``D`` of the first stage of the watchdog's toggle synchroniser (``u_los/u_sync_toggle``)
+   * - ``func``
+     - ``clk_ref`` to ``clk_core``
+     - 1
+     - ``D`` of the first stage of the loss-of-signal synchroniser (``u_los/u_sync_los``)
+   * - ``shift``
+     - reset ports
+     - 1,298
+     - with ``test_mode`` free, ``RESET_B`` of the 1,276 core flops with a reset and of the 11 reference flops, and 11 antenna diodes on the core reset tree
+   * - ``shift``
+     - ``clk_core`` to ``clk_ref``
+     - 10
+     - the toggle synchroniser's ``D``, and ``RESET_B`` of 9 reference flops in ``u_los`` reached from ``test_mode``
+   * - ``shift``
+     - ``clk_ref`` to ``clk_core``
+     - 1
+     - as in ``func``
+
+That is 16 endpoints in ``func`` and 2,618 in ``shift``.
+Of the 1,276 core flops with a reset, 639 are in ``u_mgmt``, 172 in ``u_cwbuf``, 148 in ``u_dec66`` and the rest spread over the other units.
+No SRAM pin, clock gate or output port is covered in either mode.
+The 22 endpoints over ``run9``'s figure are the inputs of 11 ``sg13g2_antennanp`` diodes on the core reset tree behind the bypass gate, which the antenna repair after detailed routing placed in ``run11`` (none stand there in ``11_grt``), each counted twice.
+A diode has no output arc, so a path ends at its pin.
+``run9``'s 2,596 in ``shift`` are twice 1,298, which is ``run11``'s 1,309 less the 11 diodes, but ``run9``'s database is gone, so its split was not traced.
 Both figures stand in the record, so the record check fails if the endpoints that the exceptions cover grow by more than 2%.
 There is no multicycle path, ``set_min_delay``, clock group or disabled arc.
 
@@ -484,7 +526,7 @@ The ECO therefore places some buffers by rule from the extracted figures before 
 * every net over the transition or load limit gets a ``sg13g2_buf_8`` beside its driver (a ``sg13g2_buf_4`` just outside the pin edge where an SRAM output drives it, halfway to the loads where a strong buffer drives it already; a small buffer is sized up instead);
 * so does every driver whose edge is slower than 0.4 ns on a path within 0.1 ns of missing setup.
 
-The ECO changes no clock net. It counts the register clock pins whose edge is slower than 0.16 ns at the slow corner (the typical corner's limit is 150 ps, and the slow corner's clock-pin edges ran 1.18 to 1.3 times the typical ones in ``run6``).
+The ECO changes no clock net. It counts the register clock pins whose edge is slower than 0.17 ns at the slow corner (150 ps at the typical corner times 1.18, the smallest ratio of slow to typical clock-pin edges seen, as derived under Routed ECO thresholds).
 
 The resizer then repairs transition and load with a 15% margin, setup and hold, only the new and resized cells are legalised, and only the nets on changed cells are routed again.
 Those nets are repaired on placement estimates, so the ECO runs three times. Each later round takes the fill out of the round before's final database, reads its extraction, and repeats the rules and the repairs, and the final stage after it fills and extracts again. The third round was added when the second round of a start of ``run11``, at +0.103 ns on its estimates, came out at -0.061 ns on its extraction.
@@ -839,12 +881,17 @@ The per-instance figures of ``run9`` and the workload's toggle counts at each re
      - mostly
 
 The only ungated register over 1 mW is the buffer's valid delay line, which changes in every cycle, so a gate would save nothing there.
-No register that holds its value costs over 1 mW, so no RTL gating is added in this release.
+No single register that holds its value costs over 1 mW.
 The four configuration registers of ``u_mgmt/u_regs`` (``unicast``, ``mpcp_offset``, ``cfg_cwsync`` and ``mgmt_llid``, 183 bits) draw 1.09 mW together and never change in the workload, which carries no management frame.
-They share one write enable, so one gate could serve them, and it would save about 1 mW.
-A trial gate on that enable passed the sign-off's bench and coverage and our four-state check (its mutant check is not counted, because the trial was taken out while it ran), but our own unit bench of ``u_mgmt`` then failed in five of its runs, with the written values missing (``mpcp_offset`` stayed 0 after a write).
-We think our Verilator model of the clock gate (``tests/models``) lets the gated registers sample their inputs a step after the free-running registers have moved, but this was not confirmed.
-The trial was taken out, its 1 mW is left, and the configuration registers stay on the free clock (Runs, Known weaknesses).
+They share one write enable, so from release 1.2 one gate (``u_mgmt/u_regs/u_write_cg``) clocks them only in a cycle in which any slot of a management frame writes a register.
+The registers keep their own address decode, so a write to another address clocks them and they keep their value.
+
+Release 1.1 left this gate out, because a trial of it failed our unit testbench of ``u_mgmt`` in five of its nine runs, with the management LLID and the MPCP offset wrong after reset.
+The testbench began with its reset low at time zero, so the reset never had a falling edge in Verilator.
+A register on the free clock took its reset value at the first clock edge in reset, but a gated register, whose clock does not run in reset, never did.
+The testbench now starts with the reset high and lowers it in its reset task, and all nine runs pass with the gate.
+The sign-off's testbench gives the reset a falling edge and passed with the gate in both trials.
+
 Note also that the ``u_mgmt`` lane data registers (``mac_data0``, ``mac_data1``, ``data``) are on the free clock, while the specification gates wide data registers on their stage's valid.
 
 Expected clock power
@@ -1088,7 +1135,7 @@ The 0.05 ns above the 0.45 ns covers the drop from estimate to extraction, which
 Routed ECO thresholds
 ---------------------
 
-Besides the limits themselves, the routed ECO and revision B's rounds act on four figures: slow edges over 0.4 ns, paths within 0.1 ns of missing setup, register clock edges over 0.16 ns, and revision B's touch-up within 5% of a limit.
+Besides the limits themselves, the routed ECO and revision B's rounds act on four figures: slow edges over 0.4 ns, paths within 0.1 ns of missing setup, register clock edges over 0.17 ns, and revision B's touch-up within 2% of a limit.
 Each must cover the gap between what the flow reads when it acts and what the sign-off reads on the final layout.
 That gap has two parts.
 
@@ -1168,26 +1215,26 @@ Edges over 0.4 ns (the same procedure)
   The edge is read on the extraction, so no estimate error enters it.
   In ``run9`` the rule's buffers alone took the worst setup slack from -0.222 to +0.064 ns in the first round (115 drivers) and from -0.164 to +0.110 ns in the second (30 drivers).
 
-Register clock edges over 0.16 ns (``eco_report_register_clocks``, same scripts)
-  At the start of each round of A the flow counts the register clock pins whose edge is slower than 0.16 ns at the slow corner and names the worst.
+Register clock edges over 0.17 ns (``eco_report_register_clocks``, same scripts)
+  At the start of each round of A the flow counts the register clock pins whose edge is slower than 0.17 ns at the slow corner and names the worst.
   The count changes nothing, because the tree stage hangs every register on a leaf and the ECO holds the clock.
   Up to ``run7`` the rule also gave such registers a leaf of their own (nine in ``run7``).
   It watches the sign-off's limit of 150 ps at the typical corner, which the flow does not time.
   To flag every pin that may break that limit, the threshold must be 150 ps times the smallest ratio of slow to typical clock-pin edges.
   That ratio was 1.18 at the slowest pins of ``run6`` (326 against 277 ps) and 1.30 to 1.65 over all 9,604 register clock pins in the sign-off of ``run9``, and the flow reads slow edges a little slower than the sign-off does (above).
   150 ps times 1.18 is 177 ps, which rounds down to 0.17 ns.
-  The scripts count at 0.16 ns, which would need a ratio of 1.07 that no run has shown, so we propose to change them to 0.17 ns.
+  Up to release 1.1 the scripts counted at 0.16 ns, which would need a ratio of 1.07 that no run has shown, and from release 1.2 they count at 0.17 ns.
   In ``run9`` no pin was over either figure (worst 0.130 ns).
 
-Touch-up within 5% of a limit (``eco/b_touch_up.tcl``)
-  Revision B's last round buffers the drivers of nets over 0.76 ns (95% of 0.8 ns) and of SRAM outputs over 60.8 fF (95% of the macros' 64 fF), reading the SRAM nets exactly from the net report, and then repairs transition to 0.76 ns with no further margin.
+Touch-up within 2% of a limit (``eco/b_touch_up.tcl``)
+  Revision B's last round buffers the drivers of nets over 0.784 ns (98% of 0.8 ns) and of SRAM outputs over 62.7 fF (98% of the macros' 64 fF), reading the SRAM nets exactly from the net report, and then repairs transition to 0.784 ns with no further margin.
   Its margin must cover what the sign-off can read above the last round's extraction, and the estimate error on the few nets that the touch-up changes.
   Neither has been measured above zero.
   The sign-off reads the same capacitance and faster edges (above), and in ``run7`` its worst transition in B was 0.747 ns where the flow read 0.75 ns.
   Round 3 of ``run9`` read 0.79 ns on estimates and once extracted, and round 4 read 0.76 ns on estimates and at most 0.740 ns in the sign-off.
   What remains is the resolution of the flow's violator report, which left out a miss of 0.44 fF (64.44 fF at ``B_DOUT[10]`` in ``run7``) and prints transitions to 0.01 ns.
   1 fF is 1.6% of 64 fF and 0.01 ns is 1.3% of 0.8 ns, so the derived margin is 2% (0.784 ns and 62.7 fF).
-  The scripts use 5%, which no measured difference supports, so we propose to change them to 2%.
+  Up to release 1.1 the scripts used 5%, which no measured difference supports, and from release 1.2 they use 2% (0.784 ns and 62.7 fF).
   At 5% the touch-up changed 2 cells in ``run9`` and 9 in ``run7``, so the change saves little.
 
 
@@ -1210,7 +1257,7 @@ Each ECO round (``eco/b_eco.tcl``) does the following on the routed database and
 * legalises only the new and resized cells and routes only their nets again.
 
 The nets that a round changes are repaired on placement estimates, so the ECO runs three such rounds, each on the extraction of the one before.
-A fourth round (``eco/b_touch_up.tcl``) then buffers the drivers of nets within 5% of the transition limit and the SRAM outputs within 5% of their load limit, since the sign-off extracts the layout again and can read a few picoseconds or a fraction of a femtofarad more than the flow.
+A fourth round (``eco/b_touch_up.tcl``) then buffers the drivers of nets within 2% of the transition limit and the SRAM outputs within 2% of their load limit, since the sign-off extracts the layout again and can read a few picoseconds or a fraction of a femtofarad more than the flow.
 ``eco/b_final.tcl`` fills and extracts after each round.
 In ``run7`` the rounds changed 1,965, 169, 21 and 9 cells, and the pins over a limit fell from 3,263 to 60 and 19, and after the third round to one SRAM output 0.4 fF over its load limit, which the flow's violator report had left out.
 
