@@ -38,13 +38,16 @@ module dsrx_mgmt_regs (
   logic [31:0] uncorrectable;
 
   // Writable registers
-  // They hold their value but in a cycle with a register write, so their
-  // clock is gated on any slot's write valid (plan, Power).
+  // They change only in a cycle with a register write, so their clock is
+  // gated on any slot's write valid. The gate is also open in reset, so that
+  // the registers take their reset values at a clock edge in reset, as the
+  // free-running ones do, in a simulation that starts with the reset low and
+  // gives it no falling edge.
   logic write_clk;
 
   dsrx_cg u_write_cg (
     .clk         (clk),
-    .enable      (|write_valid),
+    .enable      (!rst_n || write_valid != 3'b000),
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
