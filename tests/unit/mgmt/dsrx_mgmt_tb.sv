@@ -9,10 +9,7 @@ module dsrx_mgmt_tb;
 
   // DUT
   logic         clk = 1'b0;
-  // The reset starts high so that reset_dut gives it a falling edge. Begun
-  // low, it had none in Verilator, and registers on a gated clock that does
-  // not run in reset never took their reset values.
-  logic         rst_n = 1'b1;
+  logic         rst_n = 1'b0;
   logic [1:0]   lane_valid = 2'b00;
   logic [127:0] lane_data = {16{8'h07}};
   logic [15:0]  lane_ctrl = 16'hFFFF;
