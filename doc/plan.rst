@@ -883,14 +883,14 @@ The per-instance figures of ``run9`` and the workload's toggle counts at each re
 The only ungated register over 1 mW is the buffer's valid delay line, which changes in every cycle, so a gate would save nothing there.
 No single register that holds its value costs over 1 mW.
 The four configuration registers of ``u_mgmt/u_regs`` (``unicast``, ``mpcp_offset``, ``cfg_cwsync`` and ``mgmt_llid``, 183 bits) draw 1.09 mW together and never change in the workload, which carries no management frame.
-They share one write enable, so from release 1.2 one gate (``u_mgmt/u_regs/u_write_cg``) clocks them only in a cycle in which any slot of a management frame writes a register.
+They share one write enable, so from release 1.2 one gate (``u_mgmt/u_regs/u_write_cg``) clocks them only in a cycle in which any slot of a management frame writes a register, and in reset.
 The registers keep their own address decode, so a write to another address clocks them and they keep their value.
 
 Release 1.1 left this gate out, because a trial of it failed our unit testbench of ``u_mgmt`` in five of its nine runs, with the management LLID and the MPCP offset wrong after reset.
-The testbench began with its reset low at time zero, so the reset never had a falling edge in Verilator.
-A register on the free clock took its reset value at the first clock edge in reset, but a gated register, whose clock does not run in reset, never did.
-The testbench now starts with the reset high and lowers it in its reset task, and all nine runs pass with the gate.
-The sign-off's testbench gives the reset a falling edge and passed with the gate in both trials.
+Both testbenches, ours and the sign-off's, start with the reset low at time zero, so the reset has no falling edge.
+A register on the free clock takes its reset value at the first clock edge in reset, but a gated register, whose clock did not run in reset, never did (with the gate on the write enable alone, the sign-off's testbench failed 8 of its 16 runs in the same way).
+The gate is therefore open in reset as well, and both testbenches pass unchanged.
+In silicon the reset acts on the flops without a clock, so the reset term costs only the clock of these registers during reset.
 
 Note also that the ``u_mgmt`` lane data registers (``mac_data0``, ``mac_data1``, ``data``) are on the free clock, while the specification gates wide data registers on their stage's valid.
 
