@@ -6,16 +6,17 @@ The raw line from the SerDes gearbox enters on the west edge, the two MAC lanes 
 This note gives what the chip needs to place, connect, time and test it.
 What the ports do is specified in the interface document (*motmot-dsrx interface*), and the plan (*motmot-dsrx plan*) derives the outline, the grid and the clock tree.
 
-Every measured figure below comes from ``run11``, the release run of 1.1, on its final databases (``build/run11/final.odb`` for revision A, ``build/run11/b/final.odb`` for revision B).
-Release 1.1 rebuilt the clock tree, so the clock figures and the power differ from those of 1.0 (``run8`` and ``run9``), and every table was refreshed from ``run11``.
+Every measured figure below comes from ``run12``, the release run of 1.2, on its final databases (``build/run12/final.odb`` for revision A, ``build/run12/b/final.odb`` for revision B).
+Release 1.1 rebuilt the clock tree, so its clock figures and power differed from those of 1.0 (``run8`` and ``run9``).
+Release 1.2 adds one clock gate, on the configuration registers of ``u_mgmt/u_regs`` (107 clock gates instead of 106), so the netlist, the placement, the clock tree and the figures all moved a little, and every table was refreshed from ``run12``.
 The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title.
-``make handoff BUILD=build/run11`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run11/handoff``.
-The scan chains come from the scan shift simulation that ``make signoff BUILD=build/run11`` ran on both final databases, and the port register spread and the IR drop from the sign-off of each revision.
+``make handoff BUILD=build/run12`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run12/handoff``.
+The scan chains come from the scan shift simulation that ``make signoff BUILD=build/run12`` ran on both final databases, and the port register spread and the IR drop from the sign-off of each revision.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline, ``run11`` (figures script)
+.. list-table:: Outline, ``run12`` (figures script)
    :header-rows: 1
 
    * - box
@@ -36,10 +37,10 @@ Its port budgets assume the gearbox next to the west pins and the MAC beyond a c
 The outline is fixed, and revision B has the same outline, pins and abstract as A (the two LEF files are identical).
 
 The block expects no keep-out outside its die box.
-Its cells and Metal1 rails stay at least 9.84 um inside the die edge (the well of the row ends) and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin (``scripts/gds_margins.py`` on ``run11``'s GDS of A and of B).
-Away from the pins, A's wires come to within 0.375 um of the edge on Metal2, 0.275 um on Metal3, 0.080 um on Metal4 and 0.875 um on Metal5.
-B's come as close on Metal2 to Metal4, and to 0.740 um on Metal5, at the south edge.
-The closest are a Metal4 shape at the east edge and a Metal3 shape at the west edge, both inside the pins' 0.72 um depth.
+Its cells and Metal1 rails stay at least 9.84 um inside the die edge (the well of the row ends) and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin (``scripts/gds_margins.py`` on ``run12``'s GDS of A and of B).
+Away from the pins, A's wires come to within 0.275 um of the edge on Metal2, 0.315 um on Metal3, 0.695 um on Metal4 and 1.580 um on Metal5.
+B's come as close on Metal2 to Metal4, and to 1.160 um on Metal5, at the south edge.
+The closest are a Metal2 and a Metal3 shape at the north edge and a Metal4 shape at the south edge, all inside the pins' 0.72 um depth.
 The chip's own wires on Metal2 to Metal5 must therefore keep each layer's spacing from the die edge, as they do from the abstract's obstruction.
 The abstract obstructs Metal1 to TopMetal1 over the whole die box, so the chip routes only TopMetal2 over the block.
 The chip must leave the three pin windows below free for its own fan-out on the pin layers.
@@ -51,7 +52,7 @@ Signal pins sit on the die edge, 0.72 um deep and 0.2 um wide.
 The LEF gives the rectangle of each pin, and the table gives the windows.
 Positions are the lower edge of a pin along its edge (y on the west and east edges, x on the north edge).
 
-.. list-table:: Signal pins, ``run11`` (figures script)
+.. list-table:: Signal pins, ``run12`` (figures script)
    :header-rows: 1
 
    * - edge
@@ -93,14 +94,14 @@ Clocks
 ``clk_core`` times everything but the loss-of-signal watchdog, which runs on ``clk_ref``.
 Each clock enters at one pin and is buffered inside the block, so the chip delivers it to the pin only.
 Inside, ``clk_core`` runs through the flow's own tree, built level by level, in which every register sits the same number of stages below the pin (the plan, section Clock tree).
-The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.65 ns (slow corner) and 0.61 ns (fast corner) before the registers' mean.
-``make sram-lead`` on ``run11`` measured the lead with the derate, against the latest SRAM clock pin, at 1.656 and 0.611 ns in A and 1.653 and 0.612 ns in B.
-The worst SRAM input hold slack is 0.602 ns at the slow corner and 0.231 ns at the fast one in A, and 0.591 and 0.216 ns in B.
+The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.69 ns (slow corner) and 0.62 ns (fast corner) before the registers' mean.
+``make sram-lead`` on ``run12`` measured the lead with the derate, against the latest SRAM clock pin, at 1.698 and 0.628 ns in A and 1.674 and 0.621 ns in B.
+The worst SRAM input hold slack is 0.613 ns at the slow corner and 0.262 ns at the fast one in A, and 0.581 and 0.237 ns in B.
 
 Insertion delay is the arrival at the sinks' clock pins from the clock pin, with the routed wires extracted at each corner and without the SDC's 5% derate, which the chip applies itself.
 The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 
-.. list-table:: Insertion delay in ns, revision A, ``run11`` (figures script)
+.. list-table:: Insertion delay in ns, revision A, ``run12`` (figures script)
    :header-rows: 1
 
    * - sinks
@@ -108,23 +109,23 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``, 9,573 register clock pins, mean
-     - 4.113
-     - 2.551
-     - 1.659
+     - 4.099
+     - 2.542
+     - 1.654
    * - ``clk_core``, register clock pins, range
-     - 3.824 to 4.741
-     - 2.375 to 2.955
-     - 1.540 to 1.931
+     - 3.808 to 4.617
+     - 2.354 to 2.876
+     - 1.534 to 1.888
    * - ``clk_core``, 20 SRAM clock pins, range
-     - 1.829 to 2.536
-     - 1.146 to 1.573
-     - 0.746 to 1.015
+     - 1.799 to 2.482
+     - 1.126 to 1.540
+     - 0.731 to 0.993
    * - ``clk_ref``, 11 register clock pins, mean (range)
-     - 0.683 (0.661 to 0.701)
-     - 0.422 (0.408 to 0.434)
-     - 0.268 (0.258 to 0.275)
+     - 0.751 (0.742 to 0.759)
+     - 0.460 (0.454 to 0.465)
+     - 0.288 (0.284 to 0.291)
 
-.. list-table:: Insertion delay in ns, revision B, ``run11`` (figures script)
+.. list-table:: Insertion delay in ns, revision B, ``run12`` (figures script)
    :header-rows: 1
 
    * - sinks
@@ -132,34 +133,36 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
      - typical
      - fast
    * - ``clk_core``, 9,573 register clock pins, mean
-     - 4.124
-     - 2.558
-     - 1.662
+     - 4.099
+     - 2.543
+     - 1.655
    * - ``clk_core``, register clock pins, range
-     - 3.825 to 4.774
-     - 2.375 to 2.972
-     - 1.540 to 1.941
+     - 3.810 to 4.572
+     - 2.356 to 2.849
+     - 1.535 to 1.874
    * - ``clk_core``, 20 SRAM clock pins, range
-     - 1.835 to 2.549
-     - 1.149 to 1.580
-     - 0.747 to 1.017
+     - 1.826 to 2.505
+     - 1.140 to 1.553
+     - 0.739 to 1.001
    * - ``clk_ref``, 11 register clock pins, mean (range)
-     - 0.685 (0.663 to 0.703)
-     - 0.423 (0.409 to 0.435)
-     - 0.268 (0.259 to 0.275)
+     - 0.747 (0.740 to 0.753)
+     - 0.458 (0.453 to 0.462)
+     - 0.287 (0.284 to 0.289)
 
-B keeps A's clock tree, so its insertion delays differ from A's by at most 0.033 ns (the latest register at the slow corner), from the loads and wires that its hold and transition buffers added beside the tree.
+B keeps A's clock tree, and its insertion delays differ from A's by at most 0.045 ns (the latest register at the slow corner, 4.572 ns in B against 4.617 ns in A).
+The SRAM clock pins are up to 0.027 ns later in B, from the loads and wires that its hold and transition buffers added beside the tree.
+The latest register is earlier in B, for a reason that was not traced.
 
 The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken over rise and fall.
-For ``clk_core`` they read 1.73 to 4.65 ns at the slow corner, 1.09 to 2.89 ns at the typical one and 0.71 to 1.89 ns at the fast one in A, and 1.73 to 4.68, 1.09 to 2.91 and 0.71 to 1.90 ns in B.
+For ``clk_core`` they read 1.70 to 4.52 ns at the slow corner, 1.06 to 2.81 ns at the typical one and 0.69 to 1.85 ns at the fast one in A, and 1.72 to 4.48, 1.08 to 2.79 and 0.70 to 1.83 ns in B.
 The minimum is the SRAM branch's.
 
 The figures above assume the SDC's driver, an ``sg13g2_buf_2`` at each input pin, and a stronger driver shortens them slightly.
-In both revisions each clock pin drives one ``sg13g2_buf_16`` beside it, ``clk_core_root`` about 25 um from the ``clk_core`` pin (21 um east and 4 um north) and ``clk_ref_root`` about 18 um from the ``clk_ref`` pin (5 um east and 13 um south).
+In both revisions each clock pin drives one ``sg13g2_buf_16`` beside it, ``clk_core_root`` about 28 um from the ``clk_core`` pin (21 um east and 7 um south) and ``clk_ref_root`` about 18 um from the ``clk_ref`` pin (5 um east and 13 um south).
 These are Manhattan distances from the pin to the buffer's input, on coordinates that the figures script prints to the micrometre.
 Each clock pin is therefore a small load, and the edge it needs from the chip is that of a short net.
 
-.. list-table:: Clock pins as loads, ``run11`` A and B (figures script and Liberty views)
+.. list-table:: Clock pins as loads, ``run12`` A and B (figures script and Liberty views)
    :header-rows: 1
 
    * - pin
@@ -167,13 +170,13 @@ Each clock pin is therefore a small load, and the edge it needs from the chip is
      - Liberty pin capacitance, slow, typical and fast (pF)
      - edge at the pin and at the first buffer with ``sg13g2_buf_2``, slow (ns)
    * - ``clk_core``
-     - 0.0390 to 0.0396 (0.0034 of wire)
-     - 0.0396, 0.0404, 0.0413
-     - 0.116, 0.138
+     - 0.0397 to 0.0403 (0.0041 of wire)
+     - 0.0403, 0.0410, 0.0418
+     - 0.118, 0.140
    * - ``clk_ref``
-     - 0.0379 to 0.0385 (0.0023 of wire)
-     - 0.0385, 0.0393, 0.0404
-     - 0.113, 0.134
+     - 0.0380 to 0.0387 (0.0024 of wire)
+     - 0.0387, 0.0395, 0.0405
+     - 0.114, 0.135
 
 The net figures include the SDC's 20 fF at each input pin, and so does the Liberty views' pin capacitance, since the views are written with the SDC's loads in place (``flow/views.tcl``): each input pin of the models reads 20 fF more than the block presents, which errs on the side of the chip's driver.
 Both clocks were closed with 220 ps of setup uncertainty and 40 ps (A) or 60 ps (B) of hold uncertainty, which must cover the jitter that the chip delivers at the pins.
@@ -207,7 +210,7 @@ The block was closed to the budgets below (``flow/dsrx_func.sdc``, ``flow/dsrx_s
 Input and output delays count from the mean clock arrival at the block's registers, not from the clock pin.
 The SDC gives that point as the clock pin of a register whose arrival lies near the mean (``-reference_pin``).
 The chip should therefore clock the gearbox's launching flops and the MAC's capturing flops at about the block's mean insertion delay (table above).
-The sign-off of ``run11`` kept every ``clk_core`` port register within 0.423 ns (A) and 0.467 ns (B) of that mean in ``func``, and within 0.459 ns (A) and 0.481 ns (B) in ``shift``, at the slow corner, where the spread is largest.
+The sign-off of ``run12`` kept every ``clk_core`` port register within 0.331 ns (A) and 0.298 ns (B) of that mean in ``func``, and within 0.401 ns (A) and 0.357 ns (B) in ``shift``, at the slow corner, where the spread is largest.
 The sign-off allows 0.5 ns in ``func`` and 1.2 ns in ``shift``.
 
 .. list-table:: Port budgets
@@ -272,7 +275,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' 
 Its pins are the vertical TopMetal1 straps of its own grid, and TopMetal2 is left empty for the chip.
 The chip must run horizontal TopMetal2 straps across the block and connect them with TopVia2 to every ``VDD`` and ``VSS`` strap of the table.
 
-.. list-table:: Supply pins on TopMetal1, ``run11`` A and B (figures script)
+.. list-table:: Supply pins on TopMetal1, ``run12`` A and B (figures script)
    :header-rows: 1
 
    * - net
@@ -295,26 +298,26 @@ The chip must run horizontal TopMetal2 straps across the block and connect them 
      - 10.71 to 1,667.61
 
 The specification allows a static IR drop of 3% per rail over the chip and the block together.
-The sign-off of ``run11`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
+The sign-off of ``run12`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
 
-.. list-table:: Static IR drop, ``run11`` sign-off
+.. list-table:: Static IR drop, ``run12`` sign-off
    :header-rows: 1
 
    * - revision, power
      - ``VDD`` drop
      - ``VSS`` drop
      - left to the chip's grid
-   * - A, 119.4 mW
-     - 0.722 mV (0.0602%)
-     - 0.750 mV (0.0625%)
-     - 2.9398% on ``VDD`` (35.3 mV at 1.2 V), 2.9375% on ``VSS``
-   * - B, 120.6 mW
-     - 0.690 mV (0.0575%)
-     - 0.745 mV (0.0621%)
-     - 2.9425% on ``VDD``, 2.9379% on ``VSS``
+   * - A, 117.4 mW
+     - 0.911 mV (0.0759%)
+     - 0.806 mV (0.0672%)
+     - 2.9241% on ``VDD`` (35.1 mV at 1.2 V), 2.9328% on ``VSS``
+   * - B, 118.5 mW
+     - 0.910 mV (0.0758%)
+     - 0.788 mV (0.0657%)
+     - 2.9242% on ``VDD``, 2.9343% on ``VSS``
 
 Because the sign-off fed each strap along its whole length, the drop along TopMetal1 between the chip's TopMetal2 straps comes out of the chip's share.
-By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.04 mV for TopMetal2 straps 200 um apart and 0.16 mV at 400 um (A's 119.4 mW).
+By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.04 mV for TopMetal2 straps 200 um apart and 0.16 mV at 400 um (A's 117.4 mW).
 
 Scan
 ----
@@ -322,7 +325,7 @@ Scan
 Every one of the 9,584 flops is a scan flop, on 17 chains ordered by placement, one domain to a chain.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at most 600 flops.
 
-.. list-table:: Scan chains, ``run11`` final netlists of A and B (scan shift simulation)
+.. list-table:: Scan chains, ``run12`` final netlists of A and B (scan shift simulation)
    :header-rows: 1
 
    * - chains
@@ -338,14 +341,14 @@ Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at m
 Both clocks shift at 25 MHz (40 ns) with ``scan_en`` high, and the scan ports have half the period outside the block (Port budgets).
 ``scan_en`` also opens every clock gate.
 ``test_mode`` high bypasses both reset synchronisers, so that the reset pins reach the flops directly, and both resets must then be held high during shift.
-The scan shift simulation shifts through every chain of ``run11``'s final netlists with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
+The scan shift simulation shifts through every chain of ``run12``'s final netlists with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
 No test patterns were generated, and the fault coverage is not known.
 
 SRAM test pins
 --------------
 
 The macros' BIST inputs are not brought out.
-Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run11`` A and B).
+Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run12`` A and B).
 The two-port slices' unused functional inputs (port A's read enable, port B's write enable, data and mask) are tied low as well.
 The chip therefore cannot run the macros' BIST, and the arrays can be exercised only through the function: the bitmap by management reads and writes, and the codeword buffer by traffic.
 The macros are not on the scan chains, while the flops around them are.
@@ -364,7 +367,7 @@ Revisions and views
 Revision A ships as signed off.
 Revision B is the hold and transition ECO on A's final database, with macros, flops, pins and outline unchanged.
 
-.. list-table:: Revisions, ``run11``
+.. list-table:: Revisions, ``run12``
    :header-rows: 1
 
    * - item
@@ -377,20 +380,20 @@ Revision B is the hold and transition ECO on A's final database, with macros, fl
      - 1.2 ns
      - 0.8 ns (``eco/dsrx_b.sdc``, read after each mode's SDC)
    * - ``clk_core`` pin
-     - drives the root buffer ``clk_core_root`` (``sg13g2_buf_16``) about 25 um from the pin
+     - drives the root buffer ``clk_core_root`` (``sg13g2_buf_16``) about 28 um from the pin
      - the same; B changes no clock cell
    * - sign-off setup, hold (worst)
-     - +0.107 ns, +0.024 ns
-     - +0.091 ns, +0.027 ns
+     - +0.176 ns, +0.031 ns
+     - +0.215 ns, +0.029 ns
    * - instances
-     - 124,252 placed
-     - 1,372 added, 360 resized or moved, none removed (1.39% of A's, ``make check-eco``)
+     - 123,698 placed
+     - 1,295 added, 390 resized or moved, none removed (1.36% of A's, ``make check-eco``)
    * - workload power
-     - 119.4 mW
-     - 120.6 mW
+     - 117.4 mW
+     - 118.5 mW
    * - views
-     - ``make views BUILD=build/run11``, in ``build/run11/views``
-     - ``make views-b BUILD=build/run11``, in ``build/run11/b/views``
+     - ``make views BUILD=build/run12``, in ``build/run12/views``
+     - ``make views-b BUILD=build/run12``, in ``build/run12/b/views``
 
 Both view sets hold the same files, written from that revision's final database and extraction, each corner in a session of its own.
 
@@ -414,12 +417,12 @@ Both view sets hold the same files, written from that revision's final database 
 
 The SDC view holds the ``func`` mode only, and its port delays refer to an internal register's clock pin, which exists in the netlist view but not in the timing model.
 With the timing model, the chip uses the budgets of the table above and the shift constraints of ``flow/dsrx_shift.sdc``.
-``make check-views`` and ``make check-views-b`` (run by ``make handoff`` on ``run11``) compared each timing model with the flat timing of its final database at the same corner, both without the SDC's derate.
+``make check-views`` and ``make check-views-b`` (run by ``make handoff`` on ``run12``) compared each timing model with the flat timing of its final database at the same corner, both without the SDC's derate.
 They compared 736 figures at each of the slow, typical and fast corners in each revision (input setup and hold against each clock, clock to output at the maximum and minimum), and none was beyond the limit.
-The largest difference is 1.5 ps, at the maximum clock to output of ``mac_data0[47]`` in B at the slow corner (1.4 ps in A).
+The largest difference is 1.6 ps, at the maximum clock to output of ``mac_data0[47]`` at the slow corner, in A and in B alike.
 They did not compare the supply pins, the clock pins (the reference of every other figure), the resets (bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot express) and ``scan_en`` and ``test_mode`` (held by case analysis in ``func``).
 The models carry no on-chip variation, and the chip applies its own derate on top of them.
-The share that the SDC's 5% derate adds in the flat timing is largest at ``rx_valid`` for input setup (+0.330 ns in A and +0.329 ns in B at the slow corner, +0.131 ns at the fast one), at ``scan_in[1]`` for input hold (+0.279 ns slow, +0.113 ns fast) and at ``scan_out[2]`` for clock to output (up to +/-0.299 ns slow, +/-0.118 ns fast).
+The share that the SDC's 5% derate adds in the flat timing is largest at ``rx_valid`` for input setup (+0.343 ns in A and +0.341 ns in B at the slow corner, +0.136 ns at the fast one), at ``rx_data[23]`` for input hold (+0.261 ns in A and +0.262 ns in B slow, +0.105 ns fast) and at ``scan_out[0]`` for clock to output (up to +/-0.283 ns slow, +/-0.114 ns fast).
 The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 In each revision the LEF's 376 pins, with 479 rectangles, match the GDS's 479 pin shapes (``check-lef-pins``).
 
@@ -431,9 +434,9 @@ Each corner runs in a session of its own, for example for revision B at the slow
 
 ::
 
-   FIGURES_CORNER=slow FIGURES_DB=build/run11/b/final.odb FIGURES_SPEF=build/run11/b/4_final \
+   FIGURES_CORNER=slow FIGURES_DB=build/run12/b/final.odb FIGURES_SPEF=build/run12/b/4_final \
        FIGURES_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc" \
        openroad -no_init -exit -threads 2 scripts/integration_figures.tcl
 
-``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run11/final.odb``, the extraction ``build/run11/results/final`` and the SDC ``flow/dsrx_func.sdc``.
+``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run12/final.odb``, the extraction ``build/run12/results/final`` and the SDC ``flow/dsrx_func.sdc``.
 The keep-out distances, the IR drop and the scan chains come from the GDS, the sign-off and the scan shift simulation instead.

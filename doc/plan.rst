@@ -890,6 +890,7 @@ Release 1.1 left this gate out, because a trial of it failed our unit testbench 
 Both testbenches, ours and the sign-off's, start with the reset low at time zero, so the reset has no falling edge.
 A register on the free clock takes its reset value at the first clock edge in reset, but a gated register, whose clock did not run in reset, never did (with the gate on the write enable alone, the sign-off's testbench failed 8 of its 16 runs in the same way).
 The gate is therefore open in reset as well, and both testbenches pass unchanged.
+By the sign-off's per-instance figures, the cells of ``u_mgmt/u_regs`` (its counters and read decode included) draw 0.383 mW in ``run12`` against 1.440 mW in ``run11``, and ``u_mgmt`` as a whole 17.49 against 18.66 mW.
 In silicon the reset acts on the flops without a clock, so the reset term costs only the clock of these registers during reset.
 
 Note also that the ``u_mgmt`` lane data registers (``mac_data0``, ``mac_data1``, ``data``) are on the free clock, while the specification gates wide data registers on their stage's valid.

@@ -166,6 +166,24 @@ Hold is not judged before the clock tree.
      - 0 (incremental global route)
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,483,985 with macros, 57% final
+   * - ``run12``
+     - the configuration registers' clock gate (RTL), the derived ECO thresholds, the third round's re-read of the extraction; ``make signoff`` and ``make release`` in a clean clone at 12 threads from an empty build folder, started again from the third round (record); the release run of 1.2
+     - final database, GDS, views, whole sign-off runs and release runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +0.063 after the tree, -0.352 after global-route repair, -0.463 extracted before the ECO, -0.174, +0.176 and +0.176 after the three rounds (flow), +0.176 (sign-off)
+     - -1.263 after global-route repair, -1.875 before the ECO, 0.000 final
+     - +0.050 after the tree, +0.032 final (flow), +0.031 at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,450,435 with macros, 56% final
+   * - ``run12`` B
+     - as ``run11`` B with the 2% touch-up, on ``run12``'s A
+     - final database, GDS, views, whole sign-off run and release run; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +0.193 after the last round (flow), +0.215 (sign-off)
+     - 0.000 at every round
+     - +0.030 final (flow), +0.029 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,472,329 with macros, 56% final
 
 Releases
 --------
@@ -191,8 +209,13 @@ The commits between them change only documents.
      - ``168015d``
      - ``33f87aa``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
+   * - 1.2
+     - ``run12``
+     - ``ccf332b``
+     - the commit that adds this row
+     - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
-Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and release 1.1 likewise from ``168015d``.
+Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, release 1.1 likewise from ``168015d``, and release 1.2 from ``ccf332b``.
 The release run of 1.1 was started again from changed stages on newer commits, and its sign-off runs and checks ran at ``168015d``, whose flow builds the same stages from the same inputs (record of ``run11``).
 
 RTL freeze
@@ -200,6 +223,7 @@ RTL freeze
 
 The RTL is frozen at commit ``dcd3367``, the last change to ``rtl/`` and ``design.json``, and the freeze was declared in commit ``8a3e0ec``.
 A later RTL change needs a reason from a report, a review or a failing test.
+The RTL has changed once since, for release 1.2: the clock gate on the configuration registers of ``u_mgmt/u_regs``, whose reason is the 1.09 mW that ``run9``'s power breakdown gives them (plan, Power).
 
 The outline at the freeze came from ``run5``.
 With the synthesis hook, which keeps 37 more registers, ``run7`` gave a slightly smaller outline, and that one is now fixed.
@@ -229,17 +253,17 @@ Known weaknesses
 ----------------
 
 * The level-by-level clock tree has open findings from its review (design review, Clock tree review): the tree stage times the slow and fast corners only and judges clock pins at 0.18 ns slow for the 150 ps limit at typical, the SRAM lead is judged on mean arrivals without the derate, and a gated group over 448 registers has no clone of its gate (the largest has 463).
-* The configuration registers of ``u_mgmt/u_regs`` (183 bits, 1.09 mW on ``run9``) and the ``u_mgmt`` lane data registers are on the free clock. A trial gate on the configuration registers passed the sign-off's bench but failed five runs of our own ``u_mgmt`` unit bench, which we think is a race in our Verilator model of the clock gate, not confirmed (plan, Power).
+* The ``u_mgmt`` lane data registers and the frame units' answer registers are on the free clock. Each costs under 1 mW (``run9``), so none was gated (plan, Power). From release 1.2 the configuration registers of ``u_mgmt/u_regs`` are gated on their write enable and in reset, since both testbenches start with the reset low and give it no falling edge.
 * The design is about three times the planned 34,000 cells, and close to the sign-off's size bar (plan, Size).
 * P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (plan, Pipeline and latency).
 * The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports.
 * Two mutants survive the sign-off's mutant check, because its own proof gives no answer on them. Our formal checks (``make mutants-formal``) prove each mutated unit equivalent to the original (record *Mutant survivors: equivalence proofs*).
 * The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as the plan and the interface document state them. The clause text was not at hand to check them against.
-* The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds); where the derivation gives other figures than the scripts use (0.17 ns for the 0.16 ns clock-edge count, 2% for B's 5% band), the scripts were left as they are.
+* The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds), and from release 1.2 the scripts use the derived figures (0.17 ns for the clock-edge count, 2% for B's touch-up band). On ``run12`` the third round sized one small buffer with no insertion before it, and the following ``repair_design`` stopped with ``EST-0104``. That round now reads the extraction again after the rule's buffers, but the first two rounds, whose rule also sizes small buffers, still rely on an insertion coming first.
 * The tree stage builds the whole clock tree, and no routed ECO round changes a clock cell or net (on ``run11`` the clock cells of the final database equal those before the ECO). The level-by-level tree leaves the groups' means 3.64 to 3.96 ns apart at the slow corner on estimates, and the register clock pins of ``run11`` arrive over 0.92 ns at the slow corner, so the port registers lie within 0.423 ns (A) and 0.467 ns (B) of their mean against the 0.5 ns bar.
 * Removing rebuffer chains once the design is routed globally crashed the router in ``run7``, so after global routing they are only reported and stay in place (records of ``run7`` and ``run8``).
 * The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's. On ``run7`` the fast lead had ended at 0.437 ns, on ``run9`` it read 0.577 ns (A) and 0.576 ns (B), and on ``run11`` 0.611 ns (A) and 0.612 ns (B), with 1.656 and 1.653 ns at the slow corner.
-* Revision B takes four ECO rounds where A takes three, the last one for what lies within 5% of a limit (plan, Revision B). The plan's derivation gives 2%, and the scripts still use 5%.
+* Revision B takes four ECO rounds where A takes three, the last one for what lies within 2% of a limit (plan, Revision B).
 * The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B).
 * B's 0.8 ns transition limit stands in ``eco/dsrx_b.sdc``, because the locked limits fix 1.2 ns (plan, Revision B).
 * In the RTL comparison, 43 of the 31,095 compare points (the solvers' ``b_delta`` registers among them) rest on 20,000 random cycles rather than a proof (``run11``).
@@ -316,4 +340,5 @@ Records
    run9
    run10
    run11
+   run12
    mutants
