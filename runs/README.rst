@@ -212,7 +212,7 @@ The commits between them change only documents.
    * - 1.2
      - ``run12``
      - ``ccf332b``
-     - the commit that adds this row
+     - ``8c04f64``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, release 1.1 likewise from ``168015d``, and release 1.2 from ``ccf332b``.

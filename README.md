@@ -16,13 +16,13 @@ Release 1.2 of both revisions is signed off.
 It keeps the function of 1.0 and the clock tree of 1.1, and adds one clock gate on the management unit's configuration registers, which hold their value between register writes. The workload power falls from 119.4 to 117.4 mW.
 It also puts the routed ECO thresholds that the plan derives into the scripts.
 The release run `run12` ran `make signoff` and then `make release` in a clean clone, and `make release` gave SIGNOFF PASS with the release bars (`--release`) for `dsrx` (30 passed) and `dsrx_b` (31 passed), with nothing open.
-It began from an empty build folder and was started once more from the third routed ECO round, whose script had changed (runs, record of `run12`). Release 1.2 is commit `ccf332b`, at which the sign-off runs and checks ran. Commit `@@VERDICT@@` records the verdicts.
+It began from an empty build folder and was started once more from the third routed ECO round, whose script had changed (runs, record of `run12`). Release 1.2 is commit `ccf332b`, at which the sign-off runs and checks ran. Commit `8c04f64` records the verdicts.
 
 | release | release run | figures from | verdicts recorded in |
 |---|---|---|---|
 | 1.0 | `run9` | `83cf005` | `7c008c8` |
 | 1.1 | `run11` | `168015d` | `33f87aa` |
-| 1.2 | `run12` | `ccf332b` | `@@VERDICT@@` |
+| 1.2 | `run12` | `ccf332b` | `8c04f64` |
 
 Each release builds again from its commit: for 1.0, run `git checkout 83cf005`, then `make signoff` and `make release`, and for 1.1 and 1.2 the same from `168015d` and `ccf332b`.
 
