@@ -60,7 +60,7 @@ $(BUILD)/06_pdn.hash: $(BUILD)/05_scan.odb
 $(BUILD)/07_gpl.hash: $(BUILD)/06_pdn.odb flow/scan_chains.tcl $(BUILD)/gpl_mode.tcl
 $(BUILD)/08_repair.hash: $(BUILD)/07_gpl.odb
 $(BUILD)/09_dpl.hash: $(BUILD)/08_repair.odb
-$(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb flow/repair.tcl
+$(BUILD)/10_cts.hash: $(BUILD)/09_dpl.odb flow/repair.tcl flow/cts_typ_edges.tcl
 $(BUILD)/11_grt.hash: $(BUILD)/10_cts.odb flow/route_layers.tcl flow/repair.tcl
 $(BUILD)/12_drt.hash: $(BUILD)/11_grt.odb flow/route_layers.tcl
 $(BUILD)/13_eco.hash: $(BUILD)/12_drt.odb flow/route_layers.tcl flow/repair.tcl flow/eco_fixes.tcl flow/extract.tcl $(BUILD)/eco/12_drt_slow.spef $(BUILD)/eco/12_drt.hash

@@ -1067,7 +1067,9 @@ A group is the registers behind one clock gate (106 groups, 8 to 463 registers),
 Each group has two levels of at most eight loads below its head, so it holds at most 512 registers, and a group of up to 64 registers gets a level of one buffer to keep the count.
 The leaves are cut by place and hold seven or eight registers, so a full 512 cannot be reached, and the ungated groups stop at 448, which leaves eight places for leaves of seven.
 So every register of ``clk_core`` sits 15 cells of tree below the port, one of them a clock gate where the register is gated, plus the lead cells that all registers share and at most two trims for its group, and no register clock pin is on a net of the root, trunk, H-tree or tap level.
-The stage stops with an error if a group needs more than two levels below its head.
+A clock gate whose registers would need more than 64 leaves is copied, with the same clock, enable and test enable, and its registers are split by place between the copies until each copy's group fits in 64 leaves.
+No gate of this design needs a copy, since the largest gated group (``u_align``'s 463 score registers) fits in 58 leaves, so the copy is shown by a probe of the stage with the limit lowered to 56 leaves (``run13``).
+The stage still stops with an error if a group needs more than two levels below its head.
 The clock gate is too weak to drive the group's wires, so a buffer beside it does.
 The gate and its buffer are moved to the middle of the group's first level, because the placer puts a gate near its enable logic, which can be a millimetre from its registers.
 Only the gate's enable wire grows, and it is timed like any data path.
@@ -1078,6 +1080,10 @@ A leaf wider than 150 um is halved while its group has leaf places left, since i
 On that attempt 42 register clock pins read over 150 ps at the typical corner, the worst 0.200 ns on a leaf of 353 um with 0.155 pF of wire.
 It is sized up, for up to three rounds, where the edge at its loads is still slower than 0.18 ns at a register or gate clock pin, or 0.30 ns inside the tree.
 The typical corner reads at least 1.18 times faster than the slow one (``run6``), so 0.18 ns keeps a clock pin under the sign-off's 150 ps at typical.
+The stage then times the tree at the typical corner itself, in a session of its own with only the typical libraries (``flow/cts_typ_edges.tcl``), and sizes up one step each driver whose register or gate clock pins are slower than 0.133 ns, for up to three rounds.
+The 0.133 ns is 150 ps over 1.13, the largest ratio of slew on the sign-off's typical extraction of ``run12``'s final database to the stage's estimate, among the 4,514 clock pins estimated over 0.08 ns.
+A driver that is already the largest buffer, or is not a tree cell, stops the stage with an error.
+On ``run12``'s placement the slowest clock pin reads 0.128 ns there and no driver is sized (``run13``).
 The root, register root and trunk stay ``sg13g2_buf_16``, because each drives 400 um of wire.
 A leaf with 8 registers within 60 um is about 50 fF, so most leaves are ``sg13g2_buf_2``.
 
@@ -1090,7 +1096,10 @@ For an ungated group the first cell of its head becomes the trim, so it costs no
 
 The SRAM branch must lead the register tree (Margins).
 The flow puts the branch's repeaters on every load further than 400 um from its driver, because the macros lie along 2.6 mm of the south edge and in the north-east corner, and the branch only has to be early, not balanced.
-Then it adds cells in front of the register root, a ``sg13g2_dlygate4sd3_1`` while the lead is short by more than 0.15 ns at the fast corner and a ``sg13g2_buf_4`` after that, until the branch leads by 1.0 ns at the slow corner and 0.55 ns at the fast corner.
+Then it adds cells in front of the register root, a ``sg13g2_dlygate4sd3_1`` while the lead is short by more than 0.15 ns at the fast corner and a ``sg13g2_buf_4`` after that, until the branch leads by 1.0 ns at the slow corner and 0.55 ns at the fast corner, and until every path from a register to an SRAM input holds by 0.065 ns at both corners with the derate and revision B's 60 ps of uncertainty.
+The mean lead alone leaves out a register in a group that the trims left early, and the derate on the part of the clock paths that is not shared.
+A cell in front of the SRAM root, which shortens the lead, is added only while that hold slack stays above 0.215 ns.
+On ``run12``'s placement the hold slack is 0.169 ns when the mean lead is met, so the mean lead decides (``run13``).
 The 0.10 ns over the 0.45 ns of the specification covers the 0.065 ns drop from estimate to extraction seen in ``run7`` and the 0.06 ns at the fast corner by which a trimmed group may stay early.
 The fast corner decides, so the slow lead ends near 1.4 ns (1.396 and 0.519 ns on ``run10``'s estimates, with the 0.50 ns target of that run), and the SRAM nearest the root leads by more than that, which the write side loses from its 5 ns of slack.
 
@@ -1220,7 +1229,7 @@ Register clock edges over 0.17 ns (``eco_report_register_clocks``, same scripts)
   At the start of each round of A the flow counts the register clock pins whose edge is slower than 0.17 ns at the slow corner and names the worst.
   The count changes nothing, because the tree stage hangs every register on a leaf and the ECO holds the clock.
   Up to ``run7`` the rule also gave such registers a leaf of their own (nine in ``run7``).
-  It watches the sign-off's limit of 150 ps at the typical corner, which the flow does not time.
+  It watches the sign-off's limit of 150 ps at the typical corner, which the routed rounds do not time (the tree stage times it on placement estimates).
   To flag every pin that may break that limit, the threshold must be 150 ps times the smallest ratio of slow to typical clock-pin edges.
   That ratio was 1.18 at the slowest pins of ``run6`` (326 against 277 ps) and 1.30 to 1.65 over all 9,604 register clock pins in the sign-off of ``run9``, and the flow reads slow edges a little slower than the sign-off does (above).
   150 ps times 1.18 is 177 ps, which rounds down to 0.17 ns.

@@ -332,8 +332,28 @@ proc group_head {nodes first_cell} {
     return $head
 }
 
+# A gate whose registers need more than 64 leaves cannot drive them through
+# two levels, so it is copied, with the same clock, enable and test enable,
+# and its registers are split by position between the copies.
+proc clone_gate {gate index} {
+    set block [ord::get_db_block]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set net [odb::dbNet_create $block [$clone getName]_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    return $clone
+}
+
 set ::group_heads {}
 set head_nodes {}
+set gate_copies 0
 foreach gate $clock_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     $gated_net setSigType CLOCK
@@ -344,11 +364,28 @@ foreach gate $clock_gates {
         }
         lappend nodes [node_of $iterm 0]
     }
-    set head [group_head $nodes $gate]
-    move_to [$head findITerm A] $gated_net
-    lappend head_nodes [node_of [$gate findITerm CLK] 0]
+    set parts 1
+    while {[tcl::mathfunc::max {*}[lmap part [partition $nodes $parts] {llength [clusters_of_eight $part]}]] > 64} {
+        incr parts
+    }
+    set index 0
+    foreach part [partition $nodes $parts] {
+        set part_gate $gate
+        set part_net $gated_net
+        if {$index > 0} {
+            set part_gate [clone_gate $gate $index]
+            set part_net [[$part_gate findITerm GCLK] getNet]
+            connect_nodes $part $part_net
+            lappend clock_gates $part_gate
+            incr gate_copies
+        }
+        set head [group_head $part $part_gate]
+        move_to [$head findITerm A] $part_net
+        lappend head_nodes [node_of [$part_gate findITerm CLK] 0]
+        incr index
+    }
 }
-puts "10_cts: [llength $clock_gates] clock gate groups"
+puts "10_cts: [llength $clock_gates] clock gate groups, $gate_copies of them on copied gates"
 
 # SRAM branch
 #
@@ -644,6 +681,54 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 }
+# Typical corner
+#
+# The sign-off judges clock pin slew at the typical corner, which this
+# session does not load, so the tree is timed there in a session of its own
+# (cts_typ_edges.tcl) and each driver that it lists is sized up one step. The
+# target of 0.133 ns is the sign-off's 150 ps over 1.13, the largest ratio of
+# slew on the sign-off's typical extraction of run12's final database to this
+# stage's estimate, among the clock pins estimated over 0.08 ns.
+proc typ_slow_drivers {round} {
+    file mkdir $::build/reports
+    write_db $::build/10_cts_typ.odb
+    set ::env(TYP_EDGE_DB) $::build/10_cts_typ.odb
+    set ::env(TYP_EDGE_TARGET) 0.133
+    set ::env(TYP_EDGE_OUT) $::build/reports/cts_typ_edges_$round.txt
+    exec [info nameofexecutable] -exit -no_init -threads $::env(FLOW_THREADS) \
+        -log $::build/logs/10_cts_typ_$round.log flow/cts_typ_edges.tcl >@ stdout 2>@ stderr
+    file delete $::build/10_cts_typ.odb
+    set drivers {}
+    set file [open $::env(TYP_EDGE_OUT)]
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {$line ne ""} {
+            lappend drivers [lindex $line 0]
+        }
+    }
+    close $file
+    return $drivers
+}
+
+for {set round 0} {1} {incr round} {
+    set drivers [typ_slow_drivers $round]
+    if {[llength $drivers] == 0} {
+        break
+    }
+    if {$round == 3} {
+        error "10_cts: [llength $drivers] clock drivers still over 0.133 ns at the typical corner after three rounds: $drivers"
+    }
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set size [lsearch $sizes [[$inst getMaster] getName]]
+        if {[lsearch -exact $::tree_cells $inst] < 0 || $size < 0 || $size == [llength $sizes] - 1} {
+            error "10_cts: clock driver $name ([[$inst getMaster] getName]) is over 0.133 ns at the typical corner and cannot be sized up"
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    }
+    puts "10_cts: typical round $round, [llength $drivers] tree cells sized up for their edges"
+    estimate_parasitics -placement
+}
+
 set by_master [dict create]
 foreach inst $::tree_cells {
     dict incr by_master [[$inst getMaster] getName]
@@ -815,20 +900,35 @@ proc branch_lead {min_max} {
 proc delay_input {inst cell name} {
     cell_before [$inst findITerm A] $cell $name
 }
+
+# The mean lead leaves out a register in an early group and the derate, so
+# the loop also stops only once every register-to-SRAM input holds with
+# revision B's 60 ps of uncertainty (0.02 ns over this constraint's) and the
+# 0.065 ns that run7's extraction lost against the estimate.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+proc sram_input_hold {scene} {
+    set path [find_timing_paths -path_delay min -from [all_registers -edge_triggered] -to $::sram_inputs \
+        -scenes $scene -group_path_count 1]
+    if {[llength $path] == 0} {
+        error "10_cts: no register-to-SRAM hold path at the $scene corner"
+    }
+    return [expr {[get_property [lindex $path 0] slack] - 0.02}]
+}
 set lead_cells 0
 while {1} {
     lassign [branch_lead max] lead_slow mean_slow sram_slow
     lassign [branch_lead min] lead_fast mean_fast sram_fast
-    puts [format "10_cts: register mean %.3f / %.3f ns, latest SRAM %.3f / %.3f ns, lead %.3f / %.3f ns (late slow / early fast)" \
-        $mean_slow $mean_fast $sram_slow $sram_fast $lead_slow $lead_fast]
+    set hold [expr {min([sram_input_hold slow], [sram_input_hold fast])}]
+    puts [format "10_cts: register mean %.3f / %.3f ns, latest SRAM %.3f / %.3f ns, lead %.3f / %.3f ns (late slow / early fast), SRAM input hold %.3f ns" \
+        $mean_slow $mean_fast $sram_slow $sram_fast $lead_slow $lead_fast $hold]
     if {$lead_cells >= 8} {
         error "10_cts: the SRAM branch lead did not settle after $lead_cells cells"
     }
     if {$lead_fast < 0.55 - 0.15 || $lead_slow < 1.0 - 0.3} {
         delay_input $register_root sg13g2_dlygate4sd3_1 clk_core_lead_$lead_cells
-    } elseif {$lead_slow < 1.0 || $lead_fast < 0.55} {
+    } elseif {$lead_slow < 1.0 || $lead_fast < 0.55 || $hold < 0.065} {
         delay_input $register_root sg13g2_buf_4 clk_core_lead_$lead_cells
-    } elseif {$lead_slow > 1.2 && $lead_fast > 0.63} {
+    } elseif {$lead_slow > 1.2 && $lead_fast > 0.63 && $hold > 0.065 + 0.15} {
         delay_input $sram_root sg13g2_buf_4 clk_sram_lead_$lead_cells
     } else {
         break

@@ -14,17 +14,6 @@ source flow/eco_fixes.tcl
 source flow/eco_round.tcl
 set_propagated_clock [all_clocks]
 
-# A small buffer that the rule sizes up on an extracted net, with no buffer
-# inserted before it, stopped the following repair_design with EST-0104
-# (run12). The extraction is therefore read again over fresh placement
-# estimates once the rule's buffers are in.
-rename eco_buffer_drivers eco_buffer_drivers_by_rule
-proc eco_buffer_drivers {stage drivers} {
-    eco_buffer_drivers_by_rule $stage $drivers
-    estimate_parasitics -placement
-    read_corners $::build/eco/16_final
-}
-
 file mkdir $build/reports
 if {![grt::have_routes]} {
     error "17_eco: the final database holds no global route, which the incremental route needs"

@@ -147,6 +147,17 @@ proc eco_buffer_drivers {stage drivers} {
         incr resized
     }
     puts "$stage: [dict size $drivers] drivers: $inserted buffers inserted, $resized buffers sized up"
+
+    # With a buffer sized up and none inserted before it, the next
+    # repair_design stopped with EST-0104 (run12, third round). The extraction
+    # is then read again over fresh placement estimates.
+    if {$inserted == 0 && $resized > 0} {
+        if {![info exists ::extraction_read]} {
+            error "$stage: no extraction has been read to read again"
+        }
+        estimate_parasitics -placement
+        read_corners $::extraction_read
+    }
 }
 
 # Register clock pins with a slow extracted edge. The tree stage hangs every

@@ -60,4 +60,5 @@ proc read_corners {prefix} {
         }
         read_spef -corner $corner ${prefix}_${corner}.spef
     }
+    set ::extraction_read $prefix
 }
