@@ -121,7 +121,8 @@ Clock tree review
 
 The level-by-level clock tree of release 1.1 (plan, Clock tree) was reviewed by a reviewer who had no part in it and was given only the requirements and the plan.
 The review was held on the plan as committed with the tree stage, and the first run of the new tree, ``run10``, was already under way.
-The fixes to C1, C2 and C3 went into the tree stage after ``run10``, so ``run10`` shows each case without its fix, and the release run with it.
+The first fixes to C1, C2 and C3 went into the tree stage after ``run10``, so ``run10`` shows each case without its fix, and ``run11`` with it.
+What those fixes left open went into the stage after release 1.2 and is shown by ``run13`` and its probes of the tree stage on ``run12``'s placement.
 
 .. list-table::
    :header-rows: 1
@@ -135,18 +136,18 @@ The fixes to C1, C2 and C3 went into the tree stage after ``run10``, so ``run10`
    * - C1
      - serious
      - The tree sizes a driver up only once, and only where the slow-corner edge at a clock pin exceeds 0.20 ns, while the sign-off's limit is 150 ps at the typical corner and the plan's own slow-to-typical ratio of 1.18 allows only 0.177 ns slow. A ``sg13g2_buf_2`` at its 60 fF ceiling gives 0.203 ns. No clock cell may change after the tree stage.
-     - In part: the stage now sizes up for up to three rounds until every register and gate clock pin is at most 0.18 ns at the slow corner, which is 0.153 ns at the worst ratio of 1.18 and 0.138 ns at ``run9``'s ratio of 1.30. The case occurred on the routed database of a first attempt of ``run11``: 42 register clock pins over 150 ps at the typical corner, on leaves whose wire came out at 2.6 times their half perimeter, so leaves wider than 150 um are now halved and sized for 2.5 times their half perimeter. Open: timing the typical corner in the stage itself.
-     - ``run11`` sign-off: 109.6 ps at the slowest register clock pin at the typical corner (A), 111.3 ps (B)
+     - The stage sizes up for up to three rounds until every register and gate clock pin is at most 0.18 ns at the slow corner, which is 0.153 ns at the worst ratio of 1.18 and 0.138 ns at ``run9``'s ratio of 1.30. The case occurred on the routed database of a first attempt of ``run11``: 42 register clock pins over 150 ps at the typical corner, on leaves whose wire came out at 2.6 times their half perimeter, so leaves wider than 150 um are halved and sized for 2.5 times their half perimeter. From ``run13`` the stage also times the tree at the typical corner, in a session of its own, and sizes up each driver whose clock pins read over 0.133 ns there (150 ps over 1.13, the largest ratio of extracted to estimated typical slew seen on ``run12`` among pins estimated over 0.08 ns), for up to three rounds, and it stops with an error where such a driver cannot be sized.
+     - ``run11`` sign-off: 109.6 ps at the slowest register clock pin at the typical corner (A), 111.3 ps (B). ``run13``: 0.128 ns at the slowest clock pin on estimates, nothing sized; its probes: with the slow-corner rounds left out, the typical pass read 0.146 ns, sized one driver up and then read 0.129 ns; with the target at 0.125 ns, the stage stops on ``clk_tree_1853``, already ``sg13g2_buf_16``
    * - C2
      - moderate
      - The SRAM lead is judged on mean arrivals without the 5% derate, and its 0.05 ns allowance above 0.45 ns at the fast corner is less than the 0.065 ns drop from estimate to extraction seen in ``run7``. With the derate on the non-common path, a bitmap input at the fast corner is left with +0.019 ns of hold slack (60 ps uncertainty), and -0.04 ns for a flop in a group that the trims left 0.15 ns early.
-     - In part: the fast lead is now aimed at 0.55 ns on estimates (0.45 ns, the 0.065 ns drop seen in ``run7`` and 0.06 ns of trim tolerance, less rounding). Open: stopping the lead loop on the derated hold slack at the SRAM inputs.
-     - ``run11``: sign-off hold +0.024 ns (A) and +0.027 ns (B) at the fast corner; ``make sram-lead`` 0.611 ns (A) and 0.612 ns (B) fast lead, worst SRAM input hold slack 0.231 and 0.216 ns
+     - The fast lead is aimed at 0.55 ns on estimates (0.45 ns, the 0.065 ns drop seen in ``run7`` and 0.06 ns of trim tolerance, less rounding). From ``run13`` the lead loop also goes on until every path from a register to an SRAM input holds by 0.065 ns at both corners, with the derate and revision B's 60 ps of uncertainty, and it adds a cell before the SRAM root only while that slack is over 0.215 ns.
+     - ``run11``: sign-off hold +0.024 ns (A) and +0.027 ns (B) at the fast corner; ``make sram-lead`` 0.611 ns (A) and 0.612 ns (B) fast lead, worst SRAM input hold slack 0.231 and 0.216 ns. ``run13``: derated SRAM input hold -0.465 ns before the first lead cell and 0.169 ns when the loop stops
    * - C3
      - moderate
      - A group of exactly 512 registers fits two levels of eight only if every leaf is full. Location clustering leaves some leaves at seven, so such a group needs a ninth tree buffer and breaks the fanout or the stage count. A gated group over 512 has no rule.
-     - The ungated groups are now cut at 448 registers, and the stage stops with an error if any group needs more than two levels, so the case cannot pass silently. Open: cloning a clock gate whose group is over 448 (the largest, ``u_align``'s score registers, has 463 and builds in 58 leaves).
-     - ``run10`` and ``run11`` tree stages (largest group 463 registers, every group built in two levels)
+     - The ungated groups are cut at 448 registers. From ``run13`` a clock gate whose registers need more than 64 leaves is copied, with the same clock, enable and test enable, and its registers are split by place between the copies. The stage still stops with an error if a group needs more than two levels. No gate of this design needs a copy (the largest group, ``u_align``'s score registers, has 463 registers in 58 leaves).
+     - ``run10`` and ``run11`` tree stages (largest group 463 registers, every group built in two levels). ``run13`` probe with the limit at 56 leaves: ``u_align/u_cg_score/u_gate`` copied, groups of 232 and 231 registers, largest fanout 8, ``make check-clock-tree`` passes on the stage's database
    * - C4
      - moderate
      - The plan does not say where a trim cell stands. A ``sg13g2_dlygate4sd3_1`` driving 538 um to a head in the far corner of its sixteenth gives a 0.78 ns edge at the slow corner.

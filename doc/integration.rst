@@ -151,7 +151,9 @@ The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at t
 
 B keeps A's clock tree, and its insertion delays differ from A's by at most 0.045 ns (the latest register at the slow corner, 4.572 ns in B against 4.617 ns in A).
 The SRAM clock pins are up to 0.027 ns later in B, from the loads and wires that its hold and transition buffers added beside the tree.
-The latest register is earlier in B, for a reason that was not traced.
+The latest register is earlier in B because B's extraction gives the H-tree net ``clk_htree_2_net`` 103.9 fF against 154.7 fF in A.
+Its wire is the same in both, but three signal nets beside it that B's first two rounds routed again no longer run next to it, so its coupling falls from 103.9 to 36.9 fF, and the registers below it are clocked up to 0.043 ns earlier at the slow corner.
+Only the slow corner was traced.
 
 The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken over rise and fall.
 For ``clk_core`` they read 1.70 to 4.52 ns at the slow corner, 1.06 to 2.81 ns at the typical one and 0.69 to 1.85 ns at the fast one in A, and 1.72 to 4.48, 1.08 to 2.79 and 0.70 to 1.83 ns in B.

@@ -391,6 +391,7 @@ The 22 endpoints over ``run9``'s figure are the inputs of 11 ``sg13g2_antennanp`
 A diode has no output arc, so a path ends at its pin.
 ``run9``'s 2,596 in ``shift`` are twice 1,298, which is ``run11``'s 1,309 less the 11 diodes, but ``run9``'s database is gone, so its split was not traced.
 Both figures stand in the record, so the record check fails if the endpoints that the exceptions cover grow by more than 2%.
+On ``run12``'s final database the same tracing gives 16 endpoints in ``func`` and 2,608 in ``shift``: 5 antenna diodes on the core reset tree in place of 11, and the ``GATE`` pin of ``u_mgmt/u_regs/u_write_cg``, whose enable takes the core reset. In ``shift`` the bypass brings the reset port straight to that pin, so the port's bound of one shift period and its hold cut cover it as they cover the flops' ``RESET_B``, and in ``func`` it is reached from the reset synchroniser and timed as any register path.
 There is no multicycle path, ``set_min_delay``, clock group or disabled arc.
 
 .. list-table:: Timing exceptions, with the endpoints that the sign-off of ``run9`` finds for each

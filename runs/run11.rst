@@ -259,7 +259,7 @@ Before and after
 The register insertion delay grew by about 0.75 ns at the slow corner, as the plan expected, because the register tree waits behind the SRAM branch, and the SRAM lead now comes from lead cells rather than from a deep tree.
 The spread over all register clock pins grew slightly, since the trims aim each group's mean and leave the spread inside a group.
 The port registers are further from their mean than in 1.0, and B's 0.467 ns in ``func`` leaves 33 ps to the 0.5 ns bar.
-The 22 more excepted endpoints were not traced to their cells.
+The 22 more excepted endpoints were traced later to 11 antenna diodes on the core reset tree, each counted twice (plan, Constraints).
 
 Power by clock kind
 -------------------

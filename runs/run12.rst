@@ -164,8 +164,17 @@ Before and after
      - 2,624
 
 The gate saved about 1.1 mW in ``u_mgmt`` and the tree's share of those registers, and the rest of the 1.9 mW comes from the new placement and tree.
-The IR drop rose slightly with lower power, at a cell next to the west pins, and was not traced further.
-The 10 fewer excepted endpoints were not traced to their cells (plan, Constraints, gives ``run11``'s).
+The IR drop rose with lower power because of where the clock roots stand, and not with the total.
+On ``VDD`` the worst node lies, in both runs, on the Metal1 rail west of the first strap beside the ``clk_core`` port.
+In ``run12`` the register root (``sg13g2_buf_16``) stands one row lower and shares its rail with two lead cells, one of them the fourth lead cell that this run's tree added, so that rail carries 62.5 uW against 49.2 uW and reads 0.911 mV at worst against 0.722 mV.
+On ``VSS`` the worst node is at ``clk_tap_0``, now a ``sg13g2_buf_16``, at the end of a rail whose last via stack stands west of an SRAM (0.806 against 0.750 mV).
+The new clock gate lies far from both nodes.
+These figures were read after the release from the sign-off's own inputs of its IR step (the per-instance power and the final database), without running that step again, and why the solver carries part of one rail's current through cell pins was not traced.
+
+The 10 fewer excepted endpoints were traced after the release, one mode a session, as for ``run11`` (plan, Constraints).
+``func`` keeps its 16.
+In ``shift`` the core reset reaches 5 antenna diodes in place of 11 (placed by the repair at global routing in this run, and after detailed routing in ``run11``), and one new endpoint, the ``GATE`` pin of the configuration registers' clock gate, whose enable takes the reset.
+Each endpoint counts for the max delay and the hold cut, so the change is (1 - 6) x 2 = -10.
 
 Ten worst setup paths
 ---------------------
