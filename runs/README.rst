@@ -184,6 +184,15 @@ Hold is not judged before the clock tree.
      - 0 (incremental global route)
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,472,329 with macros, 56% final
+   * - ``run13``
+     - release 1.2's RTL; the tree stage's typical pass, hold stop of the SRAM lead and clock gate copies, and the ECO rule's re-read of the extraction in every round; ``make signoff`` and ``make release`` in a clean clone at 12 threads from an empty build folder (record)
+     - final databases of A and B, GDS, views, whole sign-off runs and release runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - every database the same as ``run12``'s, so its flow figures
+     - as ``run12``
+     - as ``run12``
+     - as ``run12``
+     - as ``run12``
+     - as ``run12``
 
 Releases
 --------
@@ -216,6 +225,7 @@ The commits between them change only documents.
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, release 1.1 likewise from ``168015d``, and release 1.2 from ``ccf332b``.
+``run13`` built release 1.2's design again on commit ``30596d6``, with the same databases, the same ``runs/signoff.csv`` and SIGNOFF PASS with ``--release`` at both levels (record of ``run13``).
 The release run of 1.1 was started again from changed stages on newer commits, and its sign-off runs and checks ran at ``168015d``, whose flow builds the same stages from the same inputs (record of ``run11``).
 
 RTL freeze
@@ -252,14 +262,14 @@ The floorplan script holds the fixed outline as figures, and the locked limits h
 Known weaknesses
 ----------------
 
-* The level-by-level clock tree has open findings from its review (design review, Clock tree review): the tree stage times the slow and fast corners only and judges clock pins at 0.18 ns slow for the 150 ps limit at typical, the SRAM lead is judged on mean arrivals without the derate, and a gated group over 448 registers has no clone of its gate (the largest has 463).
+* The tree stage's typical pass judges placement estimates. On ``run12`` the clock pins estimated over 0.08 ns read at most 1.13 times their estimate on the typical extraction, but a gate clock pin on a tap net estimated at 0.066 ns read 0.129 ns, 1.96 times its estimate (``u_cwbuf/g_entry[2].u_entry_cg/u_gate``), so a pin under the stage's 0.133 ns is not certain to stay under 150 ps, and only the sign-off judges the routed figure.
 * The ``u_mgmt`` lane data registers and the frame units' answer registers are on the free clock. Each costs under 1 mW (``run9``), so none was gated (plan, Power). From release 1.2 the configuration registers of ``u_mgmt/u_regs`` are gated on their write enable and in reset, since both testbenches start with the reset low and give it no falling edge.
 * The design is about three times the planned 34,000 cells, and close to the sign-off's size bar (plan, Size).
 * P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (plan, Pipeline and latency).
 * The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports.
 * Two mutants survive the sign-off's mutant check, because its own proof gives no answer on them. Our formal checks (``make mutants-formal``) prove each mutated unit equivalent to the original (record *Mutant survivors: equivalence proofs*).
 * The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as the plan and the interface document state them. The clause text was not at hand to check them against.
-* The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds), and from release 1.2 the scripts use the derived figures (0.17 ns for the clock-edge count, 2% for B's touch-up band). On ``run12`` the third round sized one small buffer with no insertion before it, and the following ``repair_design`` stopped with ``EST-0104``. That round now reads the extraction again after the rule's buffers, but the first two rounds, whose rule also sizes small buffers, still rely on an insertion coming first.
+* The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds), and from release 1.2 the scripts use the derived figures (0.17 ns for the clock-edge count, 2% for B's touch-up band). On ``run12`` the third round sized one small buffer with no insertion before it, and the following ``repair_design`` stopped with ``EST-0104``. From ``run13`` the rule itself reads the extraction again whenever it sized a buffer and inserted none, in every round of A and B.
 * The tree stage builds the whole clock tree, and no routed ECO round changes a clock cell or net (on ``run11`` the clock cells of the final database equal those before the ECO). The level-by-level tree leaves the groups' means 3.64 to 3.96 ns apart at the slow corner on estimates, and the register clock pins of ``run11`` arrive over 0.92 ns at the slow corner, so the port registers lie within 0.423 ns (A) and 0.467 ns (B) of their mean against the 0.5 ns bar.
 * Removing rebuffer chains once the design is routed globally crashed the router in ``run7``, so after global routing they are only reported and stay in place (records of ``run7`` and ``run8``).
 * The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's. On ``run7`` the fast lead had ended at 0.437 ns, on ``run9`` it read 0.577 ns (A) and 0.576 ns (B), and on ``run11`` 0.611 ns (A) and 0.612 ns (B), with 1.656 and 1.653 ns at the slow corner.
@@ -321,6 +331,14 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run11``'s ``make release`` at 12 jobs
      - 846
+   * - ``67b0bf8``
+     - 3
+     - ``run12``'s synthesis and placement at 12 threads
+     - 854
+   * - ``b76803a``
+     - 3
+     - ``run13``'s routing at 12 threads
+     - 846
 
 Records
 -------
@@ -341,4 +359,5 @@ Records
    run10
    run11
    run12
+   run13
    mutants

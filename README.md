@@ -26,11 +26,12 @@ It began from an empty build folder and was started once more from the third rou
 
 Each release builds again from its commit: for 1.0, run `git checkout 83cf005`, then `make signoff` and `make release`, and for 1.1 and 1.2 the same from `168015d` and `ccf332b`.
 
+Commit `30596d6` closes what the clock tree review had left open in findings C1 to C3: the tree stage now times the typical corner, stops the SRAM lead on the derated hold slack at the SRAM inputs, and copies a clock gate whose group does not fit two levels. It also mends the routed ECO's `EST-0104` stop in every round. Its run `run13`, `make signoff` and `make release` in a clean clone from an empty build folder, rebuilt every database of release 1.2 byte for byte (the GDS files but for their dates), rewrote `runs/signoff.csv` unchanged, and gave SIGNOFF PASS with the release bars at both levels, so the figures of 1.2 below hold for that commit too (runs, record of `run13`).
+
 ## What is open
 
 - The new tree's groups still arrive over a spread of 0.80 ns at the slow corner, and the port registers lie within 0.331 ns (A) and 0.298 ns (B) of the mean clock arrival against the 0.5 ns bar in `func`, where 1.0 had 0.313 ns.
-- Findings C1 to C3 of the clock tree review stand in part: the tree stage does not time the typical corner, the SRAM lead is not judged on the derated hold slack, and no clock gate is cloned for a group of over 448 registers (design review, Clock tree review).
-- The first two routed ECO rounds can still stop with `EST-0104` if their rule sizes a small buffer with no insertion before it, as the third round did on `run12` before its fix (runs, Known weaknesses).
+- The tree stage times the typical corner on placement estimates, and one gate clock pin of `run12` read 1.96 times its estimate after routing, so only the sign-off judges the routed clock slew (runs, Known weaknesses).
 - The sign-off's DRC ran the kit's main rule set only, as a release does for a block of over 10,000 cells. The extra rule sets and the density rules were not run, and metal fill and density are left to the chip.
 - 43 of the RTL comparison's 31,095 compare points rest on random cycles rather than a proof.
 - No scan test patterns were generated, so the fault coverage is not known. The scan shift is simulated through every chain.
