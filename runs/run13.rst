@@ -36,7 +36,7 @@ The mean lead at the fast corner still decides the lead cells, since the hold sl
 The largest gated group, ``u_align``'s 463 score registers, fits in 58 leaves, so no gate is copied.
 
 Three probes show the new steps act.
-Each ran a copy of the stage, changed in one line and kept outside the repository, on ``run12``'s placed database at 4 threads:
+Each ran a copy of the stage, changed in one line and kept outside the repository, on ``run12``'s placed database at 2 or 4 threads:
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ Each ran a copy of the stage, changed in one line and kept outside the repositor
 Same databases
 --------------
 
-Every stage's database, the final GDS of both revisions and the synthesis netlist are byte for byte those of ``run12``, compared with ``cmp`` against ``run12``'s build folder, and the GDS files once more with their library and structure dates blanked (a short script kept outside the repository):
+Every stage's database and the synthesis netlist are byte for byte those of ``run12``, compared with ``cmp`` against ``run12``'s build folder. The final GDS files of both revisions differ from ``run12``'s only in the dates of their library and structure headers, and are the same once those are blanked (a short script kept outside the repository):
 
 .. list-table::
    :header-rows: 1
