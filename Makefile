@@ -72,11 +72,13 @@ $(BUILD)/18_final.hash: $(BUILD)/17_eco.odb flow/extract.tcl
 
 # Global placement is timing-driven. CI gives GPL_MODE=wirelength, which
 # leaves the timing out. The mode is a file so that its stamp follows it.
+# Its draft has the shell's process number in its name, because two makes
+# on one build folder (make release beside make handoff) both rewrite it.
 GPL_MODE ?= timing
 $(BUILD)/gpl_mode.tcl: FORCE
 	@mkdir -p $(BUILD)
-	@echo 'set gpl_mode $(GPL_MODE)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo 'set gpl_mode $(GPL_MODE)' > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The routed database extracted at both corners for the ECO, in a session of
 # its own (flow/extract_db.tcl says why).
