@@ -9,6 +9,7 @@ What the ports do is specified in the interface document (*motmot-dsrx interface
 Every measured figure below comes from ``run12``, the release run of 1.2, on its final databases (``build/run12/final.odb`` for revision A, ``build/run12/b/final.odb`` for revision B).
 Release 1.1 rebuilt the clock tree, so its clock figures and power differed from those of 1.0 (``run8`` and ``run9``).
 Release 1.2 adds one clock gate, on the configuration registers of ``u_mgmt/u_regs`` (107 clock gates instead of 106), so the netlist, the placement, the clock tree and the figures all moved a little, and every table was refreshed from ``run12``.
+Release 1.3 has the same databases. Its release run ``run14`` printed the insertion delays and the SRAM clock lead of both revisions figure for figure as below, and its sign-off gave the same port register spread and IR drop. Its other tables were not compared line by line.
 The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title.
 ``make handoff BUILD=build/run12`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run12/handoff``.
 The scan chains come from the scan shift simulation that ``make signoff BUILD=build/run12`` ran on both final databases, and the port register spread and the IR drop from the sign-off of each revision.

@@ -193,12 +193,30 @@ Hold is not judged before the clock tree.
      - as ``run12``
      - as ``run12``
      - as ``run12``
+   * - ``run14``
+     - as ``run13``; ``make signoff``, ``make release`` and ``make handoff`` in a clean clone at 12 threads from an empty build folder, in one script with no stage started again; the release run of 1.3 (record)
+     - final databases of A and B, GDS, views, whole sign-off runs and release runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - the flow figures of ``run12``: +0.176 final (flow and sign-off)
+     - as ``run12``: 0.000 final
+     - as ``run12``: +0.032 final (flow), +0.031 at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,450,435 with macros, 56% final
+   * - ``run14`` B
+     - as ``run12`` B, on ``run14``'s A
+     - final database, GDS, views, whole sign-off run and release run; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +0.193 after the last round (flow), +0.215 (sign-off)
+     - 0.000 at every round
+     - +0.030 final (flow), +0.029 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,472,329 with macros, 56% final
 
 Releases
 --------
 
 A release is named by two commits: the one its release run was built from, which gives its figures, and the one that records its verdicts.
-The commits between them change only documents.
+The commits between them change only documents, and for 1.3 also the recipe of the global placement mode file, which writes the same file (record of ``run14``).
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +241,17 @@ The commits between them change only documents.
      - ``ccf332b``
      - ``8c04f64``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
+   * - 1.3
+     - ``run14``
+     - ``6b1946a``
+     - @VERDICT@
+     - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
-Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, release 1.1 likewise from ``168015d``, and release 1.2 from ``ccf332b``.
+Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and each later release likewise from its own commit.
+The release runs of 1.1 and 1.2 were started again from changed stages on newer commits, and their sign-off runs and checks ran at ``168015d`` and ``ccf332b`` (records of ``run11`` and ``run12``).
 ``run13`` built release 1.2's design again on commit ``30596d6``, with the same databases, the same ``runs/signoff.csv`` and SIGNOFF PASS with ``--release`` at both levels (record of ``run13``).
-The release run of 1.1 was started again from changed stages on newer commits, and its sign-off runs and checks ran at ``168015d``, whose flow builds the same stages from the same inputs (record of ``run11``).
+Release 1.3 is that design with the flow of ``30596d6``, and its release run ``run14`` built and signed it off from an empty build folder in one script, with no stage started again.
+Its ``make release`` was started a second time, eight minutes after its first start had stopped in its first second beside ``make handoff`` (record of ``run14``).
 
 RTL freeze
 ----------
@@ -339,6 +364,10 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run13``'s routing at 12 threads
      - 846
+   * - ``477d587``
+     - 3
+     - ``run14``'s ``make release`` at 12 jobs
+     - 981
 
 Records
 -------
@@ -360,4 +389,5 @@ Records
    run11
    run12
    run13
+   run14
    mutants
