@@ -244,7 +244,7 @@ The commits between them change only documents, and for 1.3 also the recipe of t
    * - 1.3
      - ``run14``
      - ``6b1946a``
-     - @VERDICT@
+     - 9f342fa
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and each later release likewise from its own commit.

@@ -16,7 +16,7 @@ Release 1.3 of both revisions is signed off.
 Its release run `run14` built both revisions and ran `make signoff`, `make release` and `make handoff` in a clean clone of commit `6b1946a`, from an empty build folder at the pinned 12 threads, with no stage started again.
 `make release` gave SIGNOFF PASS with the release bars for `dsrx` (30 passed) and `dsrx_b` (31 passed), with nothing open, and the project's own checks and the hand-off checks passed.
 Its first start had stopped in its first second on a clash with `make handoff` in the build folder, which commit `477d587` removes, and it was started again by hand on the same databases (runs, record of `run14`).
-Commit `@VERDICT@` records the verdicts.
+Commit `9f342fa` records the verdicts.
 
 Release 1.3 has the design of 1.2, with the same figures. It adds the tree stage's typical-corner pass, the hold stop of the SRAM lead loop and clock gate copies, and the routed ECO's second read of the extraction.
 The release runs of 1.1 and 1.2 were each started again from a changed stage, so `run14` is the first release run of the new clock tree that built every stage in one go.
@@ -26,7 +26,7 @@ The release runs of 1.1 and 1.2 were each started again from a changed stage, so
 | 1.0 | `run9` | `83cf005` | `7c008c8` |
 | 1.1 | `run11` | `168015d` | `33f87aa` |
 | 1.2 | `run12` | `ccf332b` | `8c04f64` |
-| 1.3 | `run14` | `6b1946a` | `@VERDICT@` |
+| 1.3 | `run14` | `6b1946a` | `9f342fa` |
 
 Every release builds again from its commit, for example 1.0 with `git checkout 83cf005`, then `make signoff` and `make release`.
 
