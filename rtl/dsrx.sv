@@ -56,18 +56,24 @@ module dsrx #(
   logic          aln_valid;
   logic [65:0]   aln_blk0;
   logic [65:0]   aln_blk1;
+  logic          aln_short;
+  logic          aln_mend_valid;
+  logic [65:0]   aln_mend;
   logic          aln_lock;
 
   dsrx_align u_align (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .rx_data   (rx_data),
-    .rx_valid  (rx_valid),
-    .aln_valid (aln_valid),
-    .aln_blk0  (aln_blk0),
-    .aln_blk1  (aln_blk1),
-    .aln_lock  (aln_lock)
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .aln_valid      (aln_valid),
+    .aln_blk0       (aln_blk0),
+    .aln_blk1       (aln_blk1),
+    .aln_short      (aln_short),
+    .aln_mend_valid (aln_mend_valid),
+    .aln_mend       (aln_mend),
+    .aln_lock       (aln_lock)
   );
 
   // loss-of-signal watchdog
@@ -94,6 +100,9 @@ module dsrx #(
   logic [4:0]    cw_index1;
   logic [2:0]    cw_seq0;
   logic [2:0]    cw_seq1;
+  logic          cw_short;
+  logic          cw_mend_valid;
+  logic [65:0]   cw_mend;
   logic          cw_lock;
   logic [7:0]    cfg_cwsync;
   logic          walk_done;
@@ -112,6 +121,9 @@ module dsrx #(
     .aln_valid              (aln_valid),
     .aln_blk0               (aln_blk0),
     .aln_blk1               (aln_blk1),
+    .aln_short              (aln_short),
+    .aln_mend_valid         (aln_mend_valid),
+    .aln_mend               (aln_mend),
     .aln_lock               (aln_lock),
     .cfg_cwsync             (cfg_cwsync),
     .walk_done              (walk_done),
@@ -130,6 +142,9 @@ module dsrx #(
     .cw_index1              (cw_index1),
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
+    .cw_short               (cw_short),
+    .cw_mend_valid          (cw_mend_valid),
+    .cw_mend                (cw_mend),
     .cw_lock                (cw_lock)
   );
 
@@ -152,6 +167,7 @@ module dsrx #(
     .cw_index1       (cw_index1),
     .cw_seq0         (cw_seq0),
     .cw_seq1         (cw_seq1),
+    .cw_short        (cw_short),
     .solver_busy     (solver_busy),
     .solver_start    (solver_start),
     .syndrome        (syndrome),
@@ -235,6 +251,7 @@ module dsrx #(
   logic [65:0]   buf_blk0;
   logic [65:0]   buf_blk1;
   logic [1:0]    buf_data;
+  logic [1:0]    buf_history;
   logic          buf_corrected;
   logic          buf_uncorrectable;
   logic          event_corrected;
@@ -255,6 +272,8 @@ module dsrx #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_lock                (cw_lock),
+    .cw_mend_valid          (cw_mend_valid),
+    .cw_mend                (cw_mend),
     .decision_valid         (decision_valid),
     .decision_uncorrectable (decision_uncorrectable),
     .decision_corrected     (decision_corrected),
@@ -269,6 +288,7 @@ module dsrx #(
     .buf_blk0               (buf_blk0),
     .buf_blk1               (buf_blk1),
     .buf_data               (buf_data),
+    .buf_history            (buf_history),
     .buf_corrected          (buf_corrected),
     .buf_uncorrectable      (buf_uncorrectable),
     .event_corrected        (event_corrected),
@@ -291,6 +311,7 @@ module dsrx #(
     .buf_blk0          (buf_blk0),
     .buf_blk1          (buf_blk1),
     .buf_data          (buf_data),
+    .buf_history       (buf_history),
     .buf_corrected     (buf_corrected),
     .buf_uncorrectable (buf_uncorrectable),
     .dsc_valid         (dsc_valid),

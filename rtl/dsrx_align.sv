@@ -12,6 +12,9 @@ module dsrx_align (
   output logic         aln_valid,
   output logic [65:0]  aln_blk0,
   output logic [65:0]  aln_blk1,
+  output logic         aln_short,
+  output logic         aln_mend_valid,
+  output logic [65:0]  aln_mend,
   output logic         aln_lock
 );
 
@@ -207,6 +210,51 @@ module dsrx_align (
   always_ff @(posedge out_clk) begin
     aln_blk0 <= span_shifted[65:0];
     aln_blk1 <= span_shifted[131:66];
+  end
+
+  // Short upper blocks
+  // After two idle cycles or more the next word is not there yet, so the upper block ends in
+  // a copy of its own word's first bits. We flag it, keep the word's upper half, and cut the
+  // block again from the line bits when the next word comes, for the descrambler's history.
+  logic         short;
+  logic         short_pending;
+  logic         mend_clk;
+  logic [65:0]  short_half;
+  logic [130:0] mend_span;
+  logic [65:0]  mend_shifted;
+
+  assign short = valid_stage[3] && !valid_stage[2] && !valid_stage[1] && lock_offset != 7'd0;
+  assign mend_span = {stage3_word[64:0], short_half};
+  assign mend_shifted = 66'(mend_span >> lock_offset);
+
+  dsrx_cg u_cg_mend (
+    .clk         (clk),
+    .enable      (short || (short_pending && valid_stage[3])),
+    .test_enable (scan_en),
+    .gclk        (mend_clk)
+  );
+
+  always_ff @(posedge mend_clk) begin
+    if (short) begin
+      short_half <= stage3_word[131:66];
+    end
+    if (short_pending) begin
+      aln_mend <= mend_shifted;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_pending <= 1'b0;
+      aln_short <= 1'b0;
+      aln_mend_valid <= 1'b0;
+    end else begin
+      if (valid_stage[3]) begin
+        short_pending <= short;
+        aln_short <= short;
+        aln_mend_valid <= short_pending;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,6 +22,8 @@ module dsrx_cwbuf #(
   input  logic [2:0]   cw_seq0,
   input  logic [2:0]   cw_seq1,
   input  logic         cw_lock,
+  input  logic         cw_mend_valid,
+  input  logic [65:0]  cw_mend,
 
   // Tag bit 0, the codeword phase, is not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -42,6 +44,7 @@ module dsrx_cwbuf #(
   output logic [65:0]  buf_blk0,
   output logic [65:0]  buf_blk1,
   output logic [1:0]   buf_data,
+  output logic [1:0]   buf_history,
   output logic         buf_corrected,
   output logic         buf_uncorrectable,
   output logic         event_corrected,
@@ -66,16 +69,32 @@ module dsrx_cwbuf #(
   localparam logic [1:0] GOOD          = 2'd3;
 
   // Block tags: {seq, first, deliver, data}
+  // A data block cut short by an idle gap comes again, mended, with the next
+  // word. When that word's lower block is parity, we store the mended block in
+  // its place with deliver set and data clear, so that it reaches the
+  // descrambler's history and nothing else.
   logic [1:0]   data_block;
   logic [1:0]   deliver;
+  logic         upper_data;
+  logic         mend;
+  logic [65:0]  write_blk0;
   logic [11:0]  write_tags;
   logic [143:0] write_word;
 
   assign data_block = cw_framed & ~cw_parity;
-  assign deliver    = data_block & {2{cw_lock}};
+  assign mend       = cw_mend_valid && cw_framed[0] && cw_parity[0] && upper_data;
+  assign deliver    = {data_block[1] && cw_lock, (data_block[0] && cw_lock) || mend};
+  assign write_blk0 = mend ? cw_mend : cw_blk0;
   assign write_tags = {cw_seq1, cw_first[1], deliver[1], data_block[1],
                        cw_seq0, cw_first[0], deliver[0], data_block[0]};
-  assign write_word = {write_tags, cw_blk1, cw_blk0};
+  assign write_word = {write_tags, cw_blk1, write_blk0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      upper_data <= 1'b0;
+    else if (cw_valid)
+      upper_data <= data_block[1];
+  end
 
   // Pointers and read timing
   logic [7:0]            write_pointer;
@@ -198,6 +217,7 @@ module dsrx_cwbuf #(
   logic [5:0]   read_tag1;
   logic [1:0]   read_data_block;
   logic [1:0]   read_deliver;
+  logic [1:0]   read_history;
   logic         read_first;
   logic [2:0]   word_seq;
   logic [1:0]   status;
@@ -211,7 +231,8 @@ module dsrx_cwbuf #(
   assign read_tag0       = read_word[137:132];
   assign read_tag1       = read_word[143:138];
   assign read_data_block = {read_tag1[0], read_tag0[0]};
-  assign read_deliver    = {read_tag1[1], read_tag0[1]};
+  assign read_deliver    = {read_tag1[1], read_tag0[1]} & read_data_block;
+  assign read_history    = {read_tag1[1], read_tag0[1]} | read_data_block;
   assign read_first      = (read_tag0[2] && read_tag0[0]) || (read_tag1[2] && read_tag1[0]);
   assign word_seq        = read_tag0[0] ? read_tag0[5:3] : read_tag1[5:3];
   assign status          = record_state[word_seq];
@@ -266,6 +287,7 @@ module dsrx_cwbuf #(
     if (!rst_n) begin
       buf_valid           <= 1'b0;
       buf_data            <= 2'b00;
+      buf_history         <= 2'b00;
       buf_corrected       <= 1'b0;
       buf_uncorrectable   <= 1'b0;
       event_corrected     <= 1'b0;
@@ -273,6 +295,7 @@ module dsrx_cwbuf #(
     end else begin
       buf_valid           <= correct_valid;
       buf_data            <= correct_valid ? read_deliver : 2'b00;
+      buf_history         <= correct_valid ? read_history : 2'b00;
       buf_corrected       <= correct_valid && has_data && word_corrected;
       buf_uncorrectable   <= correct_valid && has_data && !good;
       event_corrected     <= correct_valid && first_delivered && word_corrected;

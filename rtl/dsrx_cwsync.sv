@@ -11,6 +11,9 @@ module dsrx_cwsync (
   input  logic        aln_valid,
   input  logic [65:0] aln_blk0,
   input  logic [65:0] aln_blk1,
+  input  logic        aln_short,
+  input  logic        aln_mend_valid,
+  input  logic [65:0] aln_mend,
   input  logic        aln_lock,
 
   input  logic [7:0]  cfg_cwsync,
@@ -35,6 +38,9 @@ module dsrx_cwsync (
   output logic [4:0]  cw_index1,
   output logic [2:0]  cw_seq0,
   output logic [2:0]  cw_seq1,
+  output logic        cw_short,
+  output logic        cw_mend_valid,
+  output logic [65:0] cw_mend,
   output logic        cw_lock
 );
 
@@ -277,28 +283,45 @@ module dsrx_cwsync (
     cw_blk1 <= aln_blk1;
   end
 
+  logic mend_clk;
+
+  dsrx_cg u_mend_cg (
+    .clk         (clk),
+    .enable      (aln_valid && aln_mend_valid),
+    .test_enable (scan_en),
+    .gclk        (mend_clk)
+  );
+
+  always_ff @(posedge mend_clk) begin
+    cw_mend <= aln_mend;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cw_valid  <= 1'b0;
-      cw_framed <= 2'b00;
-      cw_first  <= 2'b00;
-      cw_parity <= 2'b00;
-      cw_index0 <= 5'd0;
-      cw_index1 <= 5'd0;
-      cw_seq0   <= 3'd0;
-      cw_seq1   <= 3'd0;
-      cw_lock   <= 1'b0;
+      cw_valid      <= 1'b0;
+      cw_framed     <= 2'b00;
+      cw_first      <= 2'b00;
+      cw_parity     <= 2'b00;
+      cw_index0     <= 5'd0;
+      cw_index1     <= 5'd0;
+      cw_seq0       <= 3'd0;
+      cw_seq1       <= 3'd0;
+      cw_lock       <= 1'b0;
+      cw_short      <= 1'b0;
+      cw_mend_valid <= 1'b0;
     end else begin
-      cw_valid     <= aln_valid;
-      cw_framed    <= framed;
-      cw_first     <= first;
-      cw_parity[0] <= framed[0] && (word_index0 > LAST_DATA_INDEX);
-      cw_parity[1] <= framed[1] && (word_index1 > LAST_DATA_INDEX);
-      cw_index0    <= word_index0;
-      cw_index1    <= word_index1;
-      cw_seq0      <= seq0;
-      cw_seq1      <= seq1;
-      cw_lock      <= (state_next == LOCKED);
+      cw_valid      <= aln_valid;
+      cw_framed     <= framed;
+      cw_first      <= first;
+      cw_parity[0]  <= framed[0] && (word_index0 > LAST_DATA_INDEX);
+      cw_parity[1]  <= framed[1] && (word_index1 > LAST_DATA_INDEX);
+      cw_index0     <= word_index0;
+      cw_index1     <= word_index1;
+      cw_seq0       <= seq0;
+      cw_seq1       <= seq1;
+      cw_lock       <= (state_next == LOCKED);
+      cw_short      <= aln_valid && aln_short;
+      cw_mend_valid <= aln_valid && aln_mend_valid;
     end
   end
 

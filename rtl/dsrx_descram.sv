@@ -7,6 +7,7 @@ module dsrx_descram (
   input  logic [65:0] buf_blk0,
   input  logic [65:0] buf_blk1,
   input  logic [1:0]  buf_data,
+  input  logic [1:0]  buf_history,
   input  logic        buf_corrected,
   input  logic        buf_uncorrectable,
   output logic        dsc_valid,
@@ -19,6 +20,7 @@ module dsrx_descram (
 
   logic        data_clk;
   logic [1:0]  scrambled;
+  logic [1:0]  history_load;
   logic [57:0] history;
   logic [57:0] history_blk1;
   logic [57:0] history_next;
@@ -28,16 +30,19 @@ module dsrx_descram (
   logic [63:0] plain1;
 
   // Line bits of the history run oldest in bit 0 to newest in bit 57
+  // The history takes every data block of a framed codeword, delivered or not,
+  // so that the first block delivered after codeword lock finds it right.
   assign scrambled = buf_valid ? buf_data : 2'b00;
+  assign history_load = buf_valid ? buf_history : 2'b00;
   assign payload0 = buf_blk0[65:2];
   assign payload1 = buf_blk1[65:2];
-  assign history_blk1 = scrambled[0] ? payload0[63:6] : history;
+  assign history_blk1 = history_load[0] ? payload0[63:6] : history;
 
   always_comb begin
     history_next = history;
-    if (scrambled[1]) begin
+    if (history_load[1]) begin
       history_next = payload1[63:6];
-    end else if (scrambled[0]) begin
+    end else if (history_load[0]) begin
       history_next = payload0[63:6];
     end
   end

@@ -391,8 +391,8 @@ module dsrx_mgmt (
   logic [1:0]  return_slot [3];
   logic [2:0]  return_seq [3];
   logic        return_bitmap [3];
-  logic [15:0] return_address [3];
   logic [31:0] register_data;
+  logic [31:0] return_register [3];
   logic [31:0] answer_value [3];
   logic [2:0]  answer_seq [3];
   logic [2:0]  answer_valid;
@@ -410,16 +410,18 @@ module dsrx_mgmt (
     end
   end
 
+  // Registers are sampled at the launch, which is never later than the
+  // commit of the read's own frame, so a read never sees that frame's writes.
   always_ff @(posedge clk) begin
-    return_slot[0]    <= launch_slot;
-    return_seq[0]     <= address_seq[launch_slot];
-    return_bitmap[0]  <= launch_bitmap;
-    return_address[0] <= address[launch_slot];
+    return_slot[0]     <= launch_slot;
+    return_seq[0]      <= address_seq[launch_slot];
+    return_bitmap[0]   <= launch_bitmap;
+    return_register[0] <= register_data;
     for (int step = 1; step < 3; step++) begin
-      return_slot[step]    <= return_slot[step-1];
-      return_seq[step]     <= return_seq[step-1];
-      return_bitmap[step]  <= return_bitmap[step-1];
-      return_address[step] <= return_address[step-1];
+      return_slot[step]     <= return_slot[step-1];
+      return_seq[step]      <= return_seq[step-1];
+      return_bitmap[step]   <= return_bitmap[step-1];
+      return_register[step] <= return_register[step-1];
     end
   end
 
@@ -433,7 +435,7 @@ module dsrx_mgmt (
 
   always_ff @(posedge clk) begin
     if (return_valid[2]) begin
-      answer_value[return_slot[2]] <= return_bitmap[2] ? bitmap_data : register_data;
+      answer_value[return_slot[2]] <= return_bitmap[2] ? bitmap_data : return_register[2];
       answer_seq[return_slot[2]]   <= return_seq[2];
     end
   end
@@ -496,6 +498,14 @@ module dsrx_mgmt (
       if (write_now[slot]) begin
         staged_seq[slot] <= decision_seq[slot];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (commit && read_want[slot] && address_seq[slot] == end_step_seq[2])
+        assert (launch_valid && launch_slot == 2'(slot))
+          else $error("read still waiting at its own frame's commit");
     end
   end
 
@@ -606,7 +616,7 @@ module dsrx_mgmt (
     .write_valid         (register_write),
     .write_address       (register_address),
     .write_data          (register_value),
-    .read_address        (return_address[2]),
+    .read_address        (address[launch_slot]),
     .read_data           (register_data),
     .cfg_cwsync          (cfg_cwsync),
     .mgmt_llid           (mgmt_llid),

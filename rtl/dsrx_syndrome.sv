@@ -18,6 +18,7 @@ module dsrx_syndrome (
   input  logic [4:0]   cw_index1,
   input  logic [2:0]   cw_seq0,
   input  logic [2:0]   cw_seq1,
+  input  logic         cw_short,
 
   input  logic [1:0]   solver_busy,
   output logic [1:0]   solver_start,
@@ -77,6 +78,7 @@ module dsrx_syndrome (
     .cw_index1   (cw_index1),
     .cw_seq0     (cw_seq0),
     .cw_seq1     (cw_seq1),
+    .cw_short    (cw_short),
     .chunk_valid (chunk_valid),
     .chunk_data  (chunk_data),
     .chunk_first (chunk_first),

@@ -21,6 +21,7 @@ module dsrx_syndrome_gearbox (
   input  logic [4:0]   cw_index1,
   input  logic [2:0]   cw_seq0,
   input  logic [2:0]   cw_seq1,
+  input  logic         cw_short,
 
   output logic         chunk_valid,
   output logic [127:0] chunk_data,
@@ -49,8 +50,9 @@ module dsrx_syndrome_gearbox (
 
   // Word classes
   // A codeword is abandoned at a framing change or at two idle cycles in a
-  // row. One with a wrong span, or whose held chunk 14 is still waiting at
-  // its last word, is marked not ok on its last chunk.
+  // row. One with a wrong span, whose held chunk 14 is still waiting at its
+  // last word, or whose last block was cut before the next word came, is
+  // marked not ok on its last chunk.
   logic [4:0] index0;
   logic       continues;
   logic       starting0;
@@ -146,7 +148,7 @@ module dsrx_syndrome_gearbox (
         issue      = 1'b1;
         issue_data = {payload1, payload0};
         issue_last = 1'b1;
-        issue_ok   = !held && span_ok;
+        issue_ok   = !held && span_ok && !cw_short;
       end else begin
         issue      = 1'b1;
         issue_data = {payload0, carry[63:0]};

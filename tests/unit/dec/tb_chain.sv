@@ -26,6 +26,9 @@ module tb_chain #(
   logic [4:0]   cw_index1;
   logic [2:0]   cw_seq0;
   logic [2:0]   cw_seq1;
+  logic         cw_short;
+  logic         cw_mend_valid;
+  logic [65:0]  cw_mend;
   logic         cw_lock;
   logic         decision_valid;
   logic         uncorrectable;
@@ -41,6 +44,9 @@ module tb_chain #(
     .aln_valid              (aln_valid),
     .aln_blk0               (aln_blk0),
     .aln_blk1               (aln_blk1),
+    .aln_short              (1'b0),
+    .aln_mend_valid         (1'b0),
+    .aln_mend               (66'd0),
     .aln_lock               (1'b1),
     .cfg_cwsync             (8'h42),
     .walk_done              (1'b1),
@@ -59,6 +65,9 @@ module tb_chain #(
     .cw_index1              (cw_index1),
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
+    .cw_short               (cw_short),
+    .cw_mend_valid          (cw_mend_valid),
+    .cw_mend                (cw_mend),
     .cw_lock                (cw_lock)
   );
 
@@ -81,6 +90,7 @@ module tb_chain #(
     .cw_index1       (cw_index1),
     .cw_seq0         (cw_seq0),
     .cw_seq1         (cw_seq1),
+    .cw_short        (cw_short),
     .solver_busy     (solver_busy),
     .solver_start    (solver_start),
     .syndrome        (syndrome),
@@ -146,6 +156,7 @@ module tb_chain #(
   logic [65:0]  buf_blk0;
   logic [65:0]  buf_blk1;
   logic [1:0]   buf_data;
+  logic [1:0]   buf_history;
   logic         buf_corrected;
   logic         buf_uncorrectable;
   logic         event_corrected;
@@ -164,6 +175,8 @@ module tb_chain #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_lock                (cw_lock),
+    .cw_mend_valid          (cw_mend_valid),
+    .cw_mend                (cw_mend),
     .decision_valid         (decision_valid),
     .decision_uncorrectable (uncorrectable),
     .decision_corrected     (corrected),
@@ -178,6 +191,7 @@ module tb_chain #(
     .buf_blk0               (buf_blk0),
     .buf_blk1               (buf_blk1),
     .buf_data               (buf_data),
+    .buf_history            (buf_history),
     .buf_corrected          (buf_corrected),
     .buf_uncorrectable      (buf_uncorrectable),
     .event_corrected        (event_corrected),

@@ -38,6 +38,9 @@ module tb_cwsync;
     .aln_valid              (aln_valid),
     .aln_blk0               (aln_blk0),
     .aln_blk1               (aln_blk1),
+    .aln_short              (1'b0),
+    .aln_mend_valid         (1'b0),
+    .aln_mend               (66'd0),
     .aln_lock               (aln_lock),
     .cfg_cwsync             (cfg_cwsync),
     .walk_done              (walk_done),
@@ -56,6 +59,9 @@ module tb_cwsync;
     .cw_index1              (cw_index1),
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
+    .cw_short               (),
+    .cw_mend_valid          (),
+    .cw_mend                (),
     .cw_lock                (cw_lock)
   );
 

@@ -35,6 +35,7 @@ module tb_syndrome;
     .cw_index1       (cw_index1),
     .cw_seq0         (cw_seq0),
     .cw_seq1         (cw_seq1),
+    .cw_short        (1'b0),
     .solver_busy     (solver_busy),
     .solver_start    (solver_start),
     .syndrome        (syndrome),

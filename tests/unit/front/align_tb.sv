@@ -20,15 +20,18 @@ module align_tb;
   logic         aln_lock;
 
   dsrx_align dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .rx_data   (rx_data),
-    .rx_valid  (rx_valid),
-    .aln_valid (aln_valid),
-    .aln_blk0  (aln_blk0),
-    .aln_blk1  (aln_blk1),
-    .aln_lock  (aln_lock)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .aln_valid      (aln_valid),
+    .aln_blk0       (aln_blk0),
+    .aln_blk1       (aln_blk1),
+    .aln_short      (),
+    .aln_mend_valid (),
+    .aln_mend       (),
+    .aln_lock       (aln_lock)
   );
 
   always #3.63635 clk = ~clk;

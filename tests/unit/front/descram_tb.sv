@@ -26,6 +26,7 @@ module descram_tb;
     .buf_blk0          (buf_blk0),
     .buf_blk1          (buf_blk1),
     .buf_data          (buf_data),
+    .buf_history       (buf_data),
     .buf_corrected     (buf_corrected),
     .buf_uncorrectable (buf_uncorrectable),
     .dsc_valid         (dsc_valid),
