@@ -140,7 +140,7 @@ $(BUILD)/final.gds: $(BUILD)/18_final.odb
 # Revision B: the hold and transition ECO on the final database, in rounds.
 # Each round reads the extraction of the database before it. Rounds 1 to 3
 # repair what is over a limit (eco/b_eco.tcl), and round 4 what lies within
-# 5% of one (eco/b_touch_up.tcl). The last round's filled database is
+# 2% of one (eco/b_touch_up.tcl). The last round's filled database is
 # revision B's.
 B_ROUNDS ?= 4
 B_SCRIPTS = eco/b_eco.tcl eco/dsrx_b.sdc flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl flow/repair.tcl \
@@ -308,7 +308,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 unit:
-	@failed=0; for suite in front bm chien dec mgmt; do \
+	@failed=0; for suite in front bm chien dec mgmt rx; do \
 		(cd tests/unit/$$suite && ./run.sh) || failed=1; \
 	done; exit $$failed
 
