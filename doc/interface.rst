@@ -102,6 +102,7 @@ Receive lanes
 
 Every data block of a framed codeword leaves on one lane, in line order, with its lane valid high.
 Parity blocks, idle cycles of the gearbox and everything before codeword lock leave with the lane valid low.
+A data block's lane valid is high exactly when ``mac_fec_status[2]`` was high 6 cycles after the cycle in which ``rx_data`` carried the block's first bit.
 A lane whose valid is low carries idle characters (data ``0x0707070707070707``, control ``0xFF``).
 
 The lanes follow the XGMII conventions for a 64-bit interface.
@@ -123,7 +124,7 @@ A control octet has its ``mac_ctrl`` bit set and carries one of the characters b
    * - sequence /O/
      - 0x9C
 
-The 64B/66B decoder follows IEEE 802.3 Clause 49.
+The 64B/66B decoder follows IEEE 802.3 Clause 49, except that it decodes only control code 0x00 and ordered-set code 0, as below.
 Block types 0x1E, 0x78, 0x33, 0x66, 0x55, 0x4B, 0x2D, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF are decoded.
 A block with an invalid sync header (00 or 11) or an unknown type leaves as eight error characters (data ``0xFEFEFEFEFEFEFEFE``, control ``0xFF``).
 In every block type a 7-bit control code of 0x00 decodes to /I/ and any other code to /E/ in its own octet.
@@ -144,7 +145,7 @@ Status
      - meaning
    * - 0
      - corrected
-     - the valid lanes of this cycle belong to a codeword in which at least one octet was corrected
+     - the valid lanes of this cycle belong to a decoded codeword in which at least one of the 255 octets, parity included, was in error
    * - 1
      - uncorrectable
      - the valid lanes of this cycle belong to a codeword that was not corrected (uncorrectable, or not decoded)
@@ -179,6 +180,8 @@ Octets of a frame are numbered from 0 at the first destination-address octet.
 ``mac_llid`` and ``mac_accept`` change, and ``mac_llid_valid`` is high for one cycle, in the cycle whose lanes carry octet 0 of the frame.
 The MAC samples them there and not with the start character, because the LLID can arrive several cycles after /S/ when parity blocks split the preamble.
 They hold their value until the next frame.
+Both reset to 0.
+When control characters cut the preamble, the pulse still comes where octet 0 would be, with ``mac_llid`` from the octets as they came and ``mac_accept`` low.
 
 A frame is accepted when all of the following hold:
 
@@ -222,10 +225,12 @@ The data octets are replaced by the register value, and the check octets are XOR
 The frame's CRC-32 over the changed octets is then the same as before, so the answered frame leaves with its received FCS, which is good exactly when the request's FCS was good.
 A read is answered only when its whole slot lies before the FCS, that is when the slot's last octet is at least five octets before the end of the frame (FCS included).
 Otherwise the slot passes unchanged.
-A read in a frame that is later cut short is still answered when its slot and the four octets after it have arrived.
+A write is staged only under the same rule.
+A read in a frame that is later cut short is still answered when its slot and the four octets after it have arrived as data octets.
 
 Writes are staged and committed when the frame ends, only if the FCS is good and the frame held no error character and ended with a terminate character.
 A frame cut short by a new start character, an error block or loss of codeword lock commits nothing.
+A loss of codeword lock cuts a frame only where its lanes end, so a frame whose blocks all entered the buffer in lock ends normally.
 A frame also ends, cut short, when no valid lane arrives for 6 cycles.
 Two writes to one register in one frame leave the value of the later slot.
 A read of an address that the same frame writes returns the old value.
@@ -234,6 +239,7 @@ At most one bitmap write is staged per frame, and a second bitmap write in the s
 The bitmap macro port has three users in this priority: the LLID lookup of a frame, a management read, and the staged bitmap write.
 A staged bitmap write is committed before the first read slot of the next frame.
 The lookup of a frame that starts right behind a frame with a bitmap write may see the old or the new word, and that order is free.
+A committed register write is seen by the lookup of the next frame.
 
 After a core reset the block clears all 512 bitmap words, both macros in parallel in 256 cycles, before it can reach codeword lock, so no frame reaches the filter while the bitmap is being cleared.
 A lookup during the clearing walk answers "not a member".
@@ -318,7 +324,7 @@ The loaded time therefore refers to octet 0 of the frame whatever lies between o
 Loss of signal
 --------------
 
-The core domain flips a toggle once every 16 valid words of ``rx_valid`` (at least 28 cycles, 204 ns).
+The core domain flips a toggle at the 16th valid word of ``rx_valid`` after the core leaves reset and at every 16th after it (at least 28 cycles, 204 ns), and a core reset clears the toggle and its count.
 The reference domain raises ``ref_los`` when the toggle has not changed for 32 cycles of ``clk_ref`` (1.28 us), and lowers it at the next change.
 Counted from the toggle itself, through the synchroniser, ``ref_los`` rises 34 to 36 ``clk_ref`` cycles after the last toggle and falls 2 to 4 cycles after the next one.
 Loss of signal is reported on ``ref_los`` and in ``mac_fec_status`` and changes no core state.

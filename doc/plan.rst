@@ -12,7 +12,7 @@ The line follows IEEE 802.3 Clause 76 (10GBASE-PR), read here as follows.
 
 * A 66-bit block is sent sync bit 0 first, then sync bit 1, then payload bits 0 to 63, where payload bit 8k+i is bit i of octet k.
   A data block has sync bits 0,1 and a control block 1,0.
-* Payload bits of data blocks are scrambled with the self-synchronising scrambler x^58+x^39+1 of Clause 49, in line order.
+* Payload bits of the 27 data blocks of a codeword, control blocks included, are scrambled with the self-synchronising scrambler x^58+x^39+1 of Clause 49, in line order.
   Parity blocks are not scrambled and do not advance the descrambler.
 * A codeword is 27 data blocks followed by 4 parity blocks, 31 blocks on the line.
 * For the code, each data block drops sync bit 0 and keeps 65 bits (sync bit 1 first).
@@ -241,23 +241,24 @@ Times are in ``clk_core`` cycles, and every unit has a fixed latency, so the out
 A byte vector holds element j in bits ``[8j+7:8j]``.
 
 Aligned words (``dsrx_align``)
-  ``aln_valid``, ``aln_blk0[65:0]``, ``aln_blk1[65:0]``, ``aln_lock``.
+  ``aln_valid``, ``aln_blk0[65:0]``, ``aln_blk1[65:0]``, ``aln_short``, ``aln_mend_valid``, ``aln_mend[65:0]``, ``aln_lock``.
   Bit 0 of a block is its sync bit 0, bit 1 its sync bit 1 and bits 65:2 its payload bits 0 to 63.
   ``aln_blk0`` is the earlier block.
   ``aln_valid`` is high exactly ``ALIGN_CYCLES`` (4) after the ``rx_valid`` cycle that carried the first bit of ``aln_blk0``.
   It follows ``rx_valid`` whether or not the aligner is locked, and ``aln_lock`` applies to the word it comes with.
   Four cycles are needed because the second block of a word ends in the next input word, which can arrive two cycles later.
+  When the next word comes later than that and the offset is not 0, ``aln_short`` marks the word's second block as cut short, and ``aln_mend`` carries that block cut again from the line bits, with ``aln_mend_valid``, in the cycle of the next word.
 
 Codeword framing (``dsrx_cwsync``)
   The aligned word, registered, with tags for each block: ``first`` (codeword block 0), ``parity`` (codeword blocks 27 to 30), ``index[4:0]`` (block in codeword) and ``framed`` (the block belongs to a codeword that the sync unit has framed, hunting or locked).
-  ``cw_lock`` is the lock state.
+  ``cw_lock`` is the lock state, and ``cw_short``, ``cw_mend_valid`` and ``cw_mend[65:0]`` are the aligner's flags and mended block, registered.
   The sync unit takes back a decision for each framed codeword, good for zero or correctable syndromes.
   It takes ``cfg_cwsync[7:0]`` from the registers and ``walk_done`` from the LLID filter.
 
 Syndromes (``dsrx_syndrome``)
   Gathers codeword octets, computes S_j = r(alpha^j) for j = 0 to 31, and sends each codeword to the solvers in turn as ``solver_start[1:0]``, ``syndrome[255:0]`` and ``solver_tag[3:0]`` (bit 0 is the codeword phase).
   ``solver_start`` comes 2 cycles after the codeword's last word, and ``syndrome`` is valid in that cycle only.
-  A codeword whose solver is busy, whose valid pattern was broken (two idle cycles in a row, or a span other than 26 or 27 cycles from its first to its last word), or whose framing changed is not sent, and is reported on ``undecoded_valid`` with its tag.
+  A codeword whose solver is busy, whose valid pattern was broken (two idle cycles in a row among its words, a last block cut short by two idle cycles in a row after its last word, or a span other than 26 or 27 cycles from its first to its last word), or whose framing changed is not sent, and is reported on ``undecoded_valid`` with its tag.
 
 Solver (``dsrx_bm``, two instances)
   In: ``start``, ``start_tag[3:0]``, ``syndrome[255:0]``, ``scan_en``.
@@ -277,12 +278,13 @@ Search (``dsrx_chien``, parameter ``P``)
 Buffer (``dsrx_cwbuf``)
   Writes each word with its tags into nine ``dsrx_sram2p`` slices, reads it a fixed number of cycles later, XORs the pattern of a corrected word, and rebuilds each data block's sync bit 0 as the inverse of its sync bit 1.
   Every data block of a codeword that is not decoded (uncorrectable, or not taken by a solver) gets header 11.
-  Out: ``buf_valid``, ``buf_blk0[65:0]``, ``buf_blk1[65:0]``, ``buf_data[1:0]`` (the block is a data block to deliver), ``buf_corrected``, ``buf_uncorrectable``, and the pulses ``event_corrected`` and ``event_uncorrectable``.
+  When a data block was cut short and the lower block of the next word is parity, the mended block is written in place of that parity block.
+  Out: ``buf_valid``, ``buf_blk0[65:0]``, ``buf_blk1[65:0]``, ``buf_data[1:0]`` (the block is a data block to deliver), ``buf_history[1:0]`` (the block is a data block of a framed codeword, delivered or not, or a mended block), ``buf_corrected``, ``buf_uncorrectable``, and the pulses ``event_corrected`` and ``event_uncorrectable``.
   The events pulse with the buffer output of a codeword's block 0 when that block is delivered, and a codeword that was not decoded counts as uncorrectable.
 
 Descrambler and decoder (``dsrx_descram``, ``dsrx_dec66``)
   Each takes one cycle.
-  The descrambler runs over the payload of ``buf_data`` blocks only.
+  The descrambler descrambles the payload of ``buf_data`` blocks and takes its history from the payload of ``buf_history`` blocks, so the first block delivered after codeword lock is descrambled with the candidate's blocks before it.
   The decoder gives the lane stream ``lane_valid[1:0]``, ``lane_data[127:0]`` (lane 1 in the upper half), ``lane_ctrl[15:0]``, ``lane_corrected`` and ``lane_uncorrectable``.
   ``lane_corrected`` and ``lane_uncorrectable`` are low in a cycle with no valid lane.
 
@@ -303,6 +305,8 @@ Block lock
   Out of lock, at the end of a window the aligner locks to the lowest offset that scored at least 50.
   In lock, it loses lock at the end of a window in which the locked offset scored fewer than 40, and hunts again.
   A clean line therefore locks within two windows (62 valid words).
+  Windows are counted in valid words from the core's reset release, and after a loss lock is judged again at the end of the next window.
+  A block at offset 65, whose sync bits lie in two words, counts in the window of the word that holds its second sync bit.
 
 Codeword sync
   Out of codeword lock the sync unit hunts for four consecutive blocks with sync headers 00, 11, 11, 00.
@@ -313,6 +317,7 @@ Codeword sync
   In lock, parity headers are not checked, and the unit loses lock after ``CWSYNC[7:4]`` bad decisions in a row, where a codeword that was not decoded also counts as bad.
   After losing codeword lock the unit hunts again.
   Block lock loss also drops codeword lock.
+  When codeword lock falls, a codeword whose words had all entered the sync unit is still decoded, and one that was still arriving is not sent.
   After a core reset, codeword lock is held off until the bitmap clearing walk has ended.
   A data block leaves on a lane with its valid high when codeword lock was asserted as its word entered the buffer.
 
