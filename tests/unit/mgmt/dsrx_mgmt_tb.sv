@@ -794,6 +794,245 @@ module dsrx_mgmt_tb;
     drain();
   endtask
 
+  // Read after write in one frame, across placements
+  // A frame that writes the old value is followed, after a given number of
+  // idle characters, by the frame under test. The first frame's length sets
+  // where its terminate falls, so any idle count can be reached for either
+  // start position of the second frame.
+  int placements = 0;
+  int failed_placements = 0;
+  int start_lane [2] = '{0, 0};
+  int starts_ahead = 0;
+
+  // Lane of the second frame's start
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int octet = 0; octet < 8; octet += 4) begin
+        if (starts_ahead > 0 && lane_valid[lane] && lane_ctrl[8*lane + octet]
+            && lane_data[64*lane + 8*octet +: 8] == 8'hFB) begin
+          starts_ahead--;
+          if (starts_ahead == 0) start_lane[lane]++;
+        end
+      end
+    end
+  end
+
+  function automatic void slot_payload(ref byte unsigned payload[$], input command_t commands[3]);
+    payload.delete();
+    foreach (commands[s]) begin
+      payload.push_back(commands[s].op);
+      payload.push_back(8'h00);
+      payload.push_back(commands[s].address[15:8]);
+      payload.push_back(commands[s].address[7:0]);
+      for (int i = 3; i >= 0; i--) payload.push_back(commands[s].data[8*i +: 8]);
+      for (int i = 0; i < 4; i++) payload.push_back(8'hB0 + 8'(s));
+    end
+  endfunction
+
+  // Answered copy of body, with every read taken from the model
+  function automatic void answer_reads(ref byte unsigned expect_body[$], input byte unsigned body[$],
+                                       input command_t commands[3]);
+    byte unsigned difference[$];
+    logic [31:0]  value;
+    logic [31:0]  compensation;
+    expect_body = body;
+    foreach (commands[s]) begin
+      if (commands[s].op == 8'h01) begin
+        value = model_read(commands[s].address);
+        difference.delete();
+        for (int i = 0; i < 4; i++) begin
+          expect_body[18 + 12*s + i] = value[31 - 8*i -: 8];
+          difference.push_back(body[18 + 12*s + i] ^ value[31 - 8*i -: 8]);
+        end
+        compensation = crc32_raw(32'd0, difference);
+        for (int i = 0; i < 4; i++) expect_body[22 + 12*s + i] ^= compensation[8*i +: 8];
+      end
+    end
+  endfunction
+
+  function automatic void commit_writes(input command_t commands[3]);
+    int bitmap_writes = 0;
+    foreach (commands[s]) begin
+      if (commands[s].op == 8'h02) begin
+        if (commands[s].address >= 16'h1000 && commands[s].address <= 16'h13FF) begin
+          if (bitmap_writes == 0) model_write(commands[s].address, commands[s].data);
+          bitmap_writes++;
+        end else begin
+          model_write(commands[s].address, commands[s].data);
+        end
+      end
+    end
+  endfunction
+
+  // Start, preamble, body and terminate of one frame, giving the block of octet 0
+  function automatic int put_frame(input logic [15:0] llid, input byte unsigned body[$],
+                                   input byte unsigned expect_body[$]);
+    byte unsigned preamble[$];
+    int octet0_block;
+    put(8'hFB, 1, 8'hFB);
+    put(8'h55, 0, 8'h55);
+    preamble = '{8'hD5, 8'h55, 8'h55, llid[15:8], llid[7:0]};
+    foreach (preamble[i]) put(preamble[i], 0, preamble[i]);
+    put(crc8(preamble), 0, crc8(preamble));
+    octet0_block = octet_stream.size() / 8;
+    foreach (body[i]) put(body[i], 0, expect_body[i]);
+    put(8'hFD, 1, 8'hFD);
+    return octet0_block;
+  endfunction
+
+  task automatic write_then_frame(input command_t setup, input command_t commands[3], input int idles,
+                                  input bit first_start4, input bit second_start4, input bit lead_block,
+                                  input int gear_phase, input int parity_after);
+    command_t     first[3];
+    byte unsigned payload[$];
+    byte unsigned first_body[$];
+    byte unsigned body[$];
+    byte unsigned expect_body[$];
+    logic [15:0]  llid;
+    int           before_idles;
+    int           terminate_octet;
+    int           extra;
+    int           first_blocks;
+    int           octet0_block;
+    int           errors_before;
+
+    // Terminate octet and whole idle blocks that give the idle count
+    before_idles    = idles - 4 * second_start4;
+    terminate_octet = (7 - before_idles % 8 + 8) % 8;
+    extra           = (terminate_octet - 4 * first_start4 + 8) % 8;
+
+    first[0] = setup;
+    first[1] = nothing();
+    first[2] = nothing();
+    slot_payload(payload, first);
+    for (int i = 0; i < 10 + extra; i++) payload.push_back(8'h00);
+    frame_body(first_body, 16'h88B5, payload, 0);
+
+    // Parity blocks fall after parity_after blocks of the second frame. An
+    // idle block ahead of the first frame moves the second to the other lane.
+    first_blocks = lead_block + (4 * first_start4 + 8 + first_body.size() + 8) / 8 + before_idles / 8;
+    while (tx_queue.size() > 0) @(negedge clk);
+    gear              = gear_phase;
+    codeword_position = (27 - first_blocks - parity_after + 31) % 31;
+    errors_before     = errors;
+
+    llid = {1'b0, reg_mgmt_llid};
+    repeat (8 * lead_block + 4 * first_start4) put(8'h07, 1, 8'h07);
+    octet0_block = put_frame(llid, first_body, first_body);
+    while (octet_stream.size() % 8 != 0) put(8'h07, 1, 8'h07);
+    if (octet_stream.size() / 8 != first_blocks - before_idles / 8) fail("first frame length");
+    flush(octet0_block, llid[14:0], 1'b1, -1, 0);
+    starts_ahead = 2;
+    commit_writes(first);
+
+    llid = {1'b0, reg_mgmt_llid};
+    slot_payload(payload, commands);
+    frame_body(body, 16'h88B5, payload, 0);
+    answer_reads(expect_body, body, commands);
+    if (!fcs_ok(expect_body)) fail("answered frame FCS changed");
+    repeat (idles - (7 - terminate_octet)) put(8'h07, 1, 8'h07);
+    octet0_block = put_frame(llid, body, expect_body);
+    repeat (16) put(8'h07, 1, 8'h07);
+    flush(octet0_block, llid[14:0], 1'b1, -1, 0);
+    commit_writes(commands);
+
+    // The bench checks the blocks as they leave, so wait for the last one.
+    drain();
+    placements++;
+    if (errors != errors_before) begin
+      failed_placements++;
+      $display("placement failed: setup %h=%h slots %h/%h %h/%h %h/%h idles %0d starts %0d%0d lead %0d gear %0d parity %0d",
+               setup.address, setup.data, commands[0].op, commands[0].address, commands[1].op, commands[1].address,
+               commands[2].op, commands[2].address, idles, first_start4, second_start4, lead_block, gear_phase,
+               parity_after);
+    end
+  endtask
+
+  // Slot orders around one address: old and new value, a second new value
+  task automatic slot_orders(input logic [15:0] address, input logic [31:0] old_value, input logic [31:0] new_value,
+                             input logic [31:0] other_value, input int order, output command_t setup,
+                             output command_t commands[3]);
+    // Element by element, because Verilator 5.046 fills only the first
+    // element of an array pattern made of function calls.
+    setup       = write(address, old_value);
+    commands[2] = read(address);
+    case (order)
+      0: begin
+        commands[0] = read(16'h0000);
+        commands[1] = write(address, new_value);
+      end
+      1: begin
+        commands[0] = write(address, new_value);
+        commands[1] = read(address);
+      end
+      2: begin
+        commands[0] = write(address, new_value);
+        commands[1] = read(16'h0000);
+      end
+      3: begin
+        commands[0] = read(address);
+        commands[1] = write(address, new_value);
+      end
+      default: begin
+        commands[0] = write(address, new_value);
+        commands[1] = write(address, other_value);
+      end
+    endcase
+  endtask
+
+  task automatic sweep(input logic [15:0] address, input logic [31:0] old_value, input logic [31:0] new_value,
+                       input logic [31:0] other_value, input int order, input int count);
+    command_t setup;
+    command_t commands[3];
+    slot_orders(address, old_value, new_value, other_value, order, setup, commands);
+    for (int i = 0; i < count; i++) begin
+      write_then_frame(setup, commands, $urandom_range(10, 5), 1'($urandom_range(1)), 1'($urandom_range(1)),
+                       1'($urandom_range(1)), $urandom_range(131), $urandom_range(13));
+    end
+  endtask
+
+  task automatic report_placements();
+    $display("PLACEMENTS %0d failed %0d starts in lane 0 %0d lane 1 %0d", placements, failed_placements,
+             start_lane[0], start_lane[1]);
+    if (start_lane[0] == 0 || start_lane[1] == 0) fail("frame starts not seen in both lanes");
+  endtask
+
+  task automatic test_read_after_write();
+    command_t setup;
+    command_t commands[3];
+
+    // Every placement of the reported frame
+    slot_orders(16'h0003, 32'hC765CCE2, 32'h1AF2C33B, 32'h0, 0, setup, commands);
+    for (int idles = 5; idles <= 10; idles++)
+      for (int first_start4 = 0; first_start4 < 2; first_start4++)
+        for (int second_start4 = 0; second_start4 < 2; second_start4++)
+          for (int lead_block = 0; lead_block < 2; lead_block++)
+            for (int phase = 0; phase < 132; phase++)
+              for (int parity_after = 0; parity_after <= 13; parity_after++)
+                write_then_frame(setup, commands, idles, 1'(first_start4), 1'(second_start4), 1'(lead_block),
+                                 phase, parity_after);
+
+    // Other registers and slot orders
+    for (int order = 0; order < 5; order++) begin
+      sweep(16'h0003, 32'hC765CCE2, 32'h1AF2C33B, 32'h9D0E4471, order, 120);
+      sweep(16'h0001, 32'h0000005A, 32'h000000C3, 32'h00000071, order, 120);
+      sweep(16'h0002, 32'h00001234, 32'h00002B6D, 32'h00000F0F, order, 120);
+      sweep(16'h0010, 32'h00008123, 32'h00000456, 32'h00008789, order, 60);
+      sweep(16'h0015, 32'h0000CAFE, 32'h00001357, 32'h00008642, order, 60);
+      sweep(16'h0017, 32'h00008001, 32'h0000FFFF, 32'h00007FFF, order, 60);
+    end
+    report_placements();
+  endtask
+
+  task automatic test_bitmap_read_after_write();
+    for (int order = 0; order < 5; order++) begin
+      sweep(16'h1155, 32'hC765CCE2, 32'h1AF2C33B, 32'h9D0E4471, order, 300);
+      sweep(16'h1000, 32'h0F0F0F0F, 32'hF0F0F0F0, 32'h33333333, order, 150);
+      sweep(16'h13FF, 32'h80000001, 32'h7FFFFFFE, 32'h00010000, order, 150);
+    end
+    report_placements();
+  endtask
+
   string test_name;
 
   initial begin
@@ -810,6 +1049,8 @@ module dsrx_mgmt_tb;
       "parity":     test_parity_gaps();
       "mpcp":       test_mpcp();
       "walk":       test_walk();
+      "read_after_write_same_frame":        test_read_after_write();
+      "bitmap_read_after_write_same_frame": test_bitmap_read_after_write();
       default:      fail("unknown test");
     endcase
     drain();
