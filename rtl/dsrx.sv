@@ -58,7 +58,6 @@ module dsrx #(
   logic [65:0]   aln_blk1;
   logic          aln_short;
   logic          aln_mend_valid;
-  logic [65:0]   aln_mend;
   logic          aln_lock;
 
   dsrx_align u_align (
@@ -72,7 +71,6 @@ module dsrx #(
     .aln_blk1       (aln_blk1),
     .aln_short      (aln_short),
     .aln_mend_valid (aln_mend_valid),
-    .aln_mend       (aln_mend),
     .aln_lock       (aln_lock)
   );
 
@@ -101,8 +99,7 @@ module dsrx #(
   logic [2:0]    cw_seq0;
   logic [2:0]    cw_seq1;
   logic          cw_short;
-  logic          cw_mend_valid;
-  logic [65:0]   cw_mend;
+  logic          cw_mend;
   logic          cw_lock;
   logic [7:0]    cfg_cwsync;
   logic          walk_done;
@@ -123,7 +120,6 @@ module dsrx #(
     .aln_blk1               (aln_blk1),
     .aln_short              (aln_short),
     .aln_mend_valid         (aln_mend_valid),
-    .aln_mend               (aln_mend),
     .aln_lock               (aln_lock),
     .cfg_cwsync             (cfg_cwsync),
     .walk_done              (walk_done),
@@ -143,7 +139,6 @@ module dsrx #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_short               (cw_short),
-    .cw_mend_valid          (cw_mend_valid),
     .cw_mend                (cw_mend),
     .cw_lock                (cw_lock)
   );
@@ -272,7 +267,6 @@ module dsrx #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_lock                (cw_lock),
-    .cw_mend_valid          (cw_mend_valid),
     .cw_mend                (cw_mend),
     .decision_valid         (decision_valid),
     .decision_uncorrectable (decision_uncorrectable),

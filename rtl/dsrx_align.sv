@@ -14,7 +14,6 @@ module dsrx_align (
   output logic [65:0]  aln_blk1,
   output logic         aln_short,
   output logic         aln_mend_valid,
-  output logic [65:0]  aln_mend,
   output logic         aln_lock
 );
 
@@ -55,6 +54,8 @@ module dsrx_align (
   logic [64:0]             next_word;
   logic [196:0]            span;
   logic [131:0]            span_shifted;
+  logic                    short;
+  logic                    mend;
 
   // Valid pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,7 +92,7 @@ module dsrx_align (
 
   dsrx_cg u_cg_out (
     .clk         (clk),
-    .enable      (valid_stage[3]),
+    .enable      (valid_stage[3] || mend),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
@@ -214,46 +215,21 @@ module dsrx_align (
 
   // Short upper blocks
   // After two idle cycles or more the next word is not there yet, so the upper block ends in
-  // a copy of its own word's first bits. We flag it, keep the word's upper half, and cut the
-  // block again from the line bits when the next word comes, for the descrambler's history.
-  logic         short;
-  logic         short_pending;
-  logic         mend_clk;
-  logic [65:0]  short_half;
-  logic [130:0] mend_span;
-  logic [65:0]  mend_shifted;
-
+  // a copy of its own word's first bits, and we flag it on aln_short. When the next word
+  // reaches stage 2, the short word is still in stage 3 and the output flops are free, so we
+  // cut the block again from the line bits and show it on aln_blk1 with aln_mend_valid.
   assign short = valid_stage[3] && !valid_stage[2] && !valid_stage[1] && lock_offset != 7'd0;
-  assign mend_span = {stage3_word[64:0], short_half};
-  assign mend_shifted = 66'(mend_span >> lock_offset);
-
-  dsrx_cg u_cg_mend (
-    .clk         (clk),
-    .enable      (short || (short_pending && valid_stage[3])),
-    .test_enable (scan_en),
-    .gclk        (mend_clk)
-  );
-
-  always_ff @(posedge mend_clk) begin
-    if (short) begin
-      short_half <= stage3_word[131:66];
-    end
-    if (short_pending) begin
-      aln_mend <= mend_shifted;
-    end
-  end
+  assign mend = aln_short && valid_stage[2] && !valid_stage[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      short_pending <= 1'b0;
       aln_short <= 1'b0;
       aln_mend_valid <= 1'b0;
     end else begin
       if (valid_stage[3]) begin
-        short_pending <= short;
         aln_short <= short;
-        aln_mend_valid <= short_pending;
       end
+      aln_mend_valid <= mend;
     end
   end
 

@@ -22,8 +22,7 @@ module dsrx_cwbuf #(
   input  logic [2:0]   cw_seq0,
   input  logic [2:0]   cw_seq1,
   input  logic         cw_lock,
-  input  logic         cw_mend_valid,
-  input  logic [65:0]  cw_mend,
+  input  logic         cw_mend,
 
   // Tag bit 0, the codeword phase, is not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,32 +68,18 @@ module dsrx_cwbuf #(
   localparam logic [1:0] GOOD          = 2'd3;
 
   // Block tags: {seq, first, deliver, data}
-  // A data block cut short by an idle gap comes again, mended, with the next
-  // word. When that word's lower block is parity, we store the mended block in
-  // its place with deliver set and data clear, so that it reaches the
-  // descrambler's history and nothing else.
+  // A mended block 26 in the place of block 28 is tagged with deliver set and
+  // data clear, so that it reaches the descrambler's history and nothing else.
   logic [1:0]   data_block;
   logic [1:0]   deliver;
-  logic         upper_data;
-  logic         mend;
-  logic [65:0]  write_blk0;
   logic [11:0]  write_tags;
   logic [143:0] write_word;
 
   assign data_block = cw_framed & ~cw_parity;
-  assign mend       = cw_mend_valid && cw_framed[0] && cw_parity[0] && upper_data;
-  assign deliver    = {data_block[1] && cw_lock, (data_block[0] && cw_lock) || mend};
-  assign write_blk0 = mend ? cw_mend : cw_blk0;
+  assign deliver    = {(data_block[1] && cw_lock) || cw_mend, data_block[0] && cw_lock};
   assign write_tags = {cw_seq1, cw_first[1], deliver[1], data_block[1],
                        cw_seq0, cw_first[0], deliver[0], data_block[0]};
-  assign write_word = {write_tags, cw_blk1, write_blk0};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      upper_data <= 1'b0;
-    else if (cw_valid)
-      upper_data <= data_block[1];
-  end
+  assign write_word = {write_tags, cw_blk1, cw_blk0};
 
   // Pointers and read timing
   logic [7:0]            write_pointer;

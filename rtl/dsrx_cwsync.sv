@@ -13,7 +13,6 @@ module dsrx_cwsync (
   input  logic [65:0] aln_blk1,
   input  logic        aln_short,
   input  logic        aln_mend_valid,
-  input  logic [65:0] aln_mend,
   input  logic        aln_lock,
 
   input  logic [7:0]  cfg_cwsync,
@@ -39,8 +38,7 @@ module dsrx_cwsync (
   output logic [2:0]  cw_seq0,
   output logic [2:0]  cw_seq1,
   output logic        cw_short,
-  output logic        cw_mend_valid,
-  output logic [65:0] cw_mend,
+  output logic        cw_mend,
   output logic        cw_lock
 );
 
@@ -269,7 +267,15 @@ module dsrx_cwsync (
   end
 
   // Framed word
-  logic       data_clk;
+  // A mended block comes from the aligner in the cycle before the next word. When that word
+  // holds parity blocks 27 and 28, we keep the mended block in place of block 28, so that it
+  // reaches the descrambler's history in line order.
+  logic data_clk;
+  logic upper_clk;
+  logic mend_held;
+  logic keep_mend;
+
+  assign keep_mend = mend_held && framed == 2'b11 && index0 == 5'd27;
 
   dsrx_cg u_data_cg (
     .clk         (clk),
@@ -278,22 +284,19 @@ module dsrx_cwsync (
     .gclk        (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    cw_blk0 <= aln_blk0;
-    cw_blk1 <= aln_blk1;
-  end
-
-  logic mend_clk;
-
-  dsrx_cg u_mend_cg (
+  dsrx_cg u_upper_cg (
     .clk         (clk),
-    .enable      (aln_valid && aln_mend_valid),
+    .enable      ((aln_valid && !keep_mend) || aln_mend_valid),
     .test_enable (scan_en),
-    .gclk        (mend_clk)
+    .gclk        (upper_clk)
   );
 
-  always_ff @(posedge mend_clk) begin
-    cw_mend <= aln_mend;
+  always_ff @(posedge data_clk) begin
+    cw_blk0 <= aln_blk0;
+  end
+
+  always_ff @(posedge upper_clk) begin
+    cw_blk1 <= aln_blk1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,7 +311,8 @@ module dsrx_cwsync (
       cw_seq1       <= 3'd0;
       cw_lock       <= 1'b0;
       cw_short      <= 1'b0;
-      cw_mend_valid <= 1'b0;
+      cw_mend       <= 1'b0;
+      mend_held     <= 1'b0;
     end else begin
       cw_valid      <= aln_valid;
       cw_framed     <= framed;
@@ -321,7 +325,8 @@ module dsrx_cwsync (
       cw_seq1       <= seq1;
       cw_lock       <= (state_next == LOCKED);
       cw_short      <= aln_valid && aln_short;
-      cw_mend_valid <= aln_valid && aln_mend_valid;
+      cw_mend       <= aln_valid && keep_mend;
+      mend_held     <= aln_mend_valid;
     end
   end
 

@@ -69,6 +69,17 @@ module dsrx_mgmt (
     return page == 6'b000100;
   endfunction
 
+  // Register index: 0 to 6 for addresses 0x0000 to 0x0006, 8 to 15 for the
+  // unicast table at 0x0010, and 7 for every address that reads 0
+  function automatic logic [3:0] register_index(input logic [15:0] number);
+    if (number[15:3] == 13'd0 && number[2:0] != 3'd7)
+      return {1'b0, number[2:0]};
+    else if (number[15:3] == 13'd2)
+      return {1'b1, number[2:0]};
+    else
+      return 4'd7;
+  endfunction
+
   // Block and lane octet that carry a given frame octet
   function automatic logic [3:0] field_block(input int number, input int offset4);
     return 4'((number + 8 + 4 * offset4) / 8);
@@ -391,8 +402,13 @@ module dsrx_mgmt (
   logic [1:0]  return_slot [3];
   logic [2:0]  return_seq [3];
   logic        return_bitmap [3];
+  logic [3:0]  return_index [3];
+  logic [2:0]  return_stale;
+  logic [3:0]  launch_index;
+  logic        stale_launch;
+  logic [1:0]  stale_step;
+  logic [31:0] held_value;
   logic [31:0] register_data;
-  logic [31:0] return_register [3];
   logic [31:0] answer_value [3];
   logic [2:0]  answer_seq [3];
   logic [2:0]  answer_valid;
@@ -402,26 +418,26 @@ module dsrx_mgmt (
       for (int step = 0; step < 3; step++) begin
         return_valid[step] <= 1'b0;
       end
+      return_stale <= 3'd0;
     end else begin
       return_valid[0] <= launch_valid;
       for (int step = 1; step < 3; step++) begin
         return_valid[step] <= return_valid[step-1];
       end
+      return_stale <= {return_stale[1] || stale_step[1], return_stale[0] || stale_step[0], stale_launch};
     end
   end
 
-  // Registers are sampled at the launch, which is never later than the
-  // commit of the read's own frame, so a read never sees that frame's writes.
   always_ff @(posedge clk) begin
-    return_slot[0]     <= launch_slot;
-    return_seq[0]      <= address_seq[launch_slot];
-    return_bitmap[0]   <= launch_bitmap;
-    return_register[0] <= register_data;
+    return_slot[0]   <= launch_slot;
+    return_seq[0]    <= address_seq[launch_slot];
+    return_bitmap[0] <= launch_bitmap;
+    return_index[0]  <= launch_index;
     for (int step = 1; step < 3; step++) begin
-      return_slot[step]     <= return_slot[step-1];
-      return_seq[step]      <= return_seq[step-1];
-      return_bitmap[step]   <= return_bitmap[step-1];
-      return_register[step] <= return_register[step-1];
+      return_slot[step]   <= return_slot[step-1];
+      return_seq[step]    <= return_seq[step-1];
+      return_bitmap[step] <= return_bitmap[step-1];
+      return_index[step]  <= return_index[step-1];
     end
   end
 
@@ -435,7 +451,7 @@ module dsrx_mgmt (
 
   always_ff @(posedge clk) begin
     if (return_valid[2]) begin
-      answer_value[return_slot[2]] <= return_bitmap[2] ? bitmap_data : return_register[2];
+      answer_value[return_slot[2]] <= return_bitmap[2] ? bitmap_data : return_stale[2] ? held_value : register_data;
       answer_seq[return_slot[2]]   <= return_seq[2];
     end
   end
@@ -507,6 +523,47 @@ module dsrx_mgmt (
         assert (launch_valid && launch_slot == 2'(slot))
           else $error("read still waiting at its own frame's commit");
     end
+  end
+
+  // Reads overtaken by their own frame's commit
+  // A register read returns 3 cycles after its launch, so the commit of its own
+  // frame can come first. A read in flight whose register that commit writes
+  // takes the value from before the commit, held here. Three slots give at most
+  // one such register a frame.
+  logic [15:0] written;
+  logic        hold;
+  logic [3:0]  hold_index;
+  logic [31:0] hold_data;
+  logic        hold_clk;
+
+  assign launch_index = register_index(address[launch_slot]);
+
+  always_comb begin
+    written = 16'd0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (register_write[slot]) begin
+        written[register_index(address[slot])] = 1'b1;
+      end
+    end
+    stale_launch = commit && launch_valid && !launch_bitmap && address_seq[launch_slot] == end_step_seq[2]
+                   && written[launch_index];
+    for (int step = 0; step < 2; step++) begin
+      stale_step[step] = commit && return_valid[step] && !return_bitmap[step]
+                         && return_seq[step] == end_step_seq[2] && written[return_index[step]];
+    end
+    hold = stale_launch || stale_step != 2'd0;
+    hold_index = stale_launch ? launch_index : stale_step[0] ? return_index[0] : return_index[1];
+  end
+
+  dsrx_cg u_hold_cg (
+    .clk         (clk),
+    .enable      (hold),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_value <= hold_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -616,8 +673,10 @@ module dsrx_mgmt (
     .write_valid         (register_write),
     .write_address       (register_address),
     .write_data          (register_value),
-    .read_address        (address[launch_slot]),
+    .read_index          (return_index[2]),
     .read_data           (register_data),
+    .hold_index          (hold_index),
+    .hold_data           (hold_data),
     .cfg_cwsync          (cfg_cwsync),
     .mgmt_llid           (mgmt_llid),
     .mpcp_offset         (mpcp_offset),

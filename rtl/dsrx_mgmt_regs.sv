@@ -15,8 +15,10 @@ module dsrx_mgmt_regs (
   input  logic [47:0]  write_address,
   input  logic [95:0]  write_data,
 
-  input  logic [15:0]  read_address,
+  input  logic [3:0]   read_index,
   output logic [31:0]  read_data,
+  input  logic [3:0]   hold_index,
+  output logic [31:0]  hold_data,
 
   output logic [7:0]   cfg_cwsync,
   output logic [14:0]  mgmt_llid,
@@ -24,13 +26,9 @@ module dsrx_mgmt_regs (
   output logic [127:0] unicast
 );
 
-  localparam logic [15:0] ADDRESS_ID            = 16'h0000;
   localparam logic [15:0] ADDRESS_CWSYNC        = 16'h0001;
   localparam logic [15:0] ADDRESS_MGMT_LLID     = 16'h0002;
   localparam logic [15:0] ADDRESS_MPCP_OFFSET   = 16'h0003;
-  localparam logic [15:0] ADDRESS_STATUS        = 16'h0004;
-  localparam logic [15:0] ADDRESS_CORRECTED     = 16'h0005;
-  localparam logic [15:0] ADDRESS_UNCORRECTABLE = 16'h0006;
   localparam logic [15:0] ADDRESS_UNICAST       = 16'h0010;
   localparam logic [31:0] BLOCK_ID              = 32'h44535258;
 
@@ -96,24 +94,23 @@ module dsrx_mgmt_regs (
     end
   end
 
-  // Read
-  always_comb begin
-    read_data = 32'd0;
-    case (read_address)
-      ADDRESS_ID:            read_data = BLOCK_ID;
-      ADDRESS_CWSYNC:        read_data = {24'd0, cfg_cwsync};
-      ADDRESS_MGMT_LLID:     read_data = {17'd0, mgmt_llid};
-      ADDRESS_MPCP_OFFSET:   read_data = mpcp_offset;
-      ADDRESS_STATUS:        read_data = {28'd0, walk_active, status_los, status_cw_lock, status_block_lock};
-      ADDRESS_CORRECTED:     read_data = corrected;
-      ADDRESS_UNCORRECTABLE: read_data = uncorrectable;
-      default:               read_data = 32'd0;
+  // Read ports, by register index: the low address bits, with bit 3 set for
+  // the unicast table and 7 for an address that reads 0
+  function automatic logic [31:0] register_value(input logic [3:0] index);
+    case (index)
+      4'd0:    return BLOCK_ID;
+      4'd1:    return {24'd0, cfg_cwsync};
+      4'd2:    return {17'd0, mgmt_llid};
+      4'd3:    return mpcp_offset;
+      4'd4:    return {28'd0, walk_active, status_los, status_cw_lock, status_block_lock};
+      4'd5:    return corrected;
+      4'd6:    return uncorrectable;
+      4'd7:    return 32'd0;
+      default: return {16'd0, unicast[16*index[2:0] +: 16]};
     endcase
-    for (int entry = 0; entry < 8; entry++) begin
-      if (read_address == ADDRESS_UNICAST + 16'(entry)) begin
-        read_data = {16'd0, unicast[16*entry +: 16]};
-      end
-    end
-  end
+  endfunction
+
+  assign read_data = register_value(read_index);
+  assign hold_data = register_value(hold_index);
 
 endmodule

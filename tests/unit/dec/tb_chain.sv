@@ -27,8 +27,7 @@ module tb_chain #(
   logic [2:0]   cw_seq0;
   logic [2:0]   cw_seq1;
   logic         cw_short;
-  logic         cw_mend_valid;
-  logic [65:0]  cw_mend;
+  logic         cw_mend;
   logic         cw_lock;
   logic         decision_valid;
   logic         uncorrectable;
@@ -46,7 +45,6 @@ module tb_chain #(
     .aln_blk1               (aln_blk1),
     .aln_short              (1'b0),
     .aln_mend_valid         (1'b0),
-    .aln_mend               (66'd0),
     .aln_lock               (1'b1),
     .cfg_cwsync             (8'h42),
     .walk_done              (1'b1),
@@ -66,7 +64,6 @@ module tb_chain #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_short               (cw_short),
-    .cw_mend_valid          (cw_mend_valid),
     .cw_mend                (cw_mend),
     .cw_lock                (cw_lock)
   );
@@ -175,7 +172,6 @@ module tb_chain #(
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_lock                (cw_lock),
-    .cw_mend_valid          (cw_mend_valid),
     .cw_mend                (cw_mend),
     .decision_valid         (decision_valid),
     .decision_uncorrectable (uncorrectable),

@@ -40,7 +40,6 @@ module tb_cwsync;
     .aln_blk1               (aln_blk1),
     .aln_short              (1'b0),
     .aln_mend_valid         (1'b0),
-    .aln_mend               (66'd0),
     .aln_lock               (aln_lock),
     .cfg_cwsync             (cfg_cwsync),
     .walk_done              (walk_done),
@@ -60,7 +59,6 @@ module tb_cwsync;
     .cw_seq0                (cw_seq0),
     .cw_seq1                (cw_seq1),
     .cw_short               (),
-    .cw_mend_valid          (),
     .cw_mend                (),
     .cw_lock                (cw_lock)
   );

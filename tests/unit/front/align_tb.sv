@@ -30,7 +30,6 @@ module align_tb;
     .aln_blk1       (aln_blk1),
     .aln_short      (),
     .aln_mend_valid (),
-    .aln_mend       (),
     .aln_lock       (aln_lock)
   );
 
