@@ -241,17 +241,19 @@ Times are in ``clk_core`` cycles, and every unit has a fixed latency, so the out
 A byte vector holds element j in bits ``[8j+7:8j]``.
 
 Aligned words (``dsrx_align``)
-  ``aln_valid``, ``aln_blk0[65:0]``, ``aln_blk1[65:0]``, ``aln_short``, ``aln_mend_valid``, ``aln_mend[65:0]``, ``aln_lock``.
+  ``aln_valid``, ``aln_blk0[65:0]``, ``aln_blk1[65:0]``, ``aln_short``, ``aln_mend_valid``, ``aln_lock``.
   Bit 0 of a block is its sync bit 0, bit 1 its sync bit 1 and bits 65:2 its payload bits 0 to 63.
   ``aln_blk0`` is the earlier block.
   ``aln_valid`` is high exactly ``ALIGN_CYCLES`` (4) after the ``rx_valid`` cycle that carried the first bit of ``aln_blk0``.
   It follows ``rx_valid`` whether or not the aligner is locked, and ``aln_lock`` applies to the word it comes with.
   Four cycles are needed because the second block of a word ends in the next input word, which can arrive two cycles later.
-  When the next word comes later than that and the offset is not 0, ``aln_short`` marks the word's second block as cut short, and ``aln_mend`` carries that block cut again from the line bits, with ``aln_mend_valid``, in the cycle of the next word.
+  When the next word comes later than that and the offset is not 0, ``aln_short`` marks the word's second block as cut short.
+  In the cycle before the next word, ``aln_blk1`` then carries that block cut again from the line bits, with ``aln_mend_valid`` high and ``aln_valid`` low.
 
 Codeword framing (``dsrx_cwsync``)
   The aligned word, registered, with tags for each block: ``first`` (codeword block 0), ``parity`` (codeword blocks 27 to 30), ``index[4:0]`` (block in codeword) and ``framed`` (the block belongs to a codeword that the sync unit has framed, hunting or locked).
-  ``cw_lock`` is the lock state, and ``cw_short``, ``cw_mend_valid`` and ``cw_mend[65:0]`` are the aligner's flags and mended block, registered.
+  ``cw_lock`` is the lock state, and ``cw_short`` is the aligner's flag, registered.
+  When the word after a short block 26 holds blocks 27 and 28, the unit puts the mended block 26 in place of block 28 and sets ``cw_mend``.
   The sync unit takes back a decision for each framed codeword, good for zero or correctable syndromes.
   It takes ``cfg_cwsync[7:0]`` from the registers and ``walk_done`` from the LLID filter.
 
@@ -278,7 +280,7 @@ Search (``dsrx_chien``, parameter ``P``)
 Buffer (``dsrx_cwbuf``)
   Writes each word with its tags into nine ``dsrx_sram2p`` slices, reads it a fixed number of cycles later, XORs the pattern of a corrected word, and rebuilds each data block's sync bit 0 as the inverse of its sync bit 1.
   Every data block of a codeword that is not decoded (uncorrectable, or not taken by a solver) gets header 11.
-  When a data block was cut short and the lower block of the next word is parity, the mended block is written in place of that parity block.
+  A mended block (``cw_mend``) is stored with its deliver tag set and its data tag clear.
   Out: ``buf_valid``, ``buf_blk0[65:0]``, ``buf_blk1[65:0]``, ``buf_data[1:0]`` (the block is a data block to deliver), ``buf_history[1:0]`` (the block is a data block of a framed codeword, delivered or not, or a mended block), ``buf_corrected``, ``buf_uncorrectable``, and the pulses ``event_corrected`` and ``event_uncorrectable``.
   The events pulse with the buffer output of a codeword's block 0 when that block is delivered, and a codeword that was not decoded counts as uncorrectable.
 
