@@ -68,13 +68,17 @@ report_stage "routed, extracted, buffered by rule"
 # Transition and load with 15% margin, since the sign-off's slow corner may
 # read the wires a little longer than these scaled ones.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+
+# Setup repair sizes and swaps only. Its rebuffering built chains of up to 36
+# single buffers here, which the routed rounds cannot take out, and the rule
+# above places the buffers.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffering
 report_rebuffer_chains 13_eco
 unset_case_analysis [get_ports scan_en]
 isolate_scan_inputs 13_eco 0.03
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp -skip_buffering
 report_rebuffer_chains 13_eco
 report_stage "repaired, before legalisation"
 

@@ -38,13 +38,17 @@ proc eco_repair {stage prefix} {
     eco_report_stage $stage "routed, extracted, buffered by rule"
 
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp
+
+    # Setup repair sizes and swaps only. Its rebuffering built chains of up to 36
+    # single buffers here, which the routed rounds cannot take out, and the rule
+    # above places the buffers.
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_last_gasp -skip_buffering
     report_rebuffer_chains $stage
     unset_case_analysis [get_ports scan_en]
     isolate_scan_inputs $stage 0.03
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3 -skip_last_gasp -skip_buffering
     report_rebuffer_chains $stage
     eco_report_stage $stage "repaired, before legalisation"
 }
