@@ -35,7 +35,7 @@ Targets
    * - ``make model-check``
      - reference model self-checks, and the case files against their generator
    * - ``make unit``
-     - unit testbenches of every RTL unit
+     - unit testbenches of every RTL unit, and the receive-path suite (``rx``) on the whole block at P = 13 and P = 11
    * - ``make ci-function``
      - ``signoff run signoff/dsrx.toml --only lock,design,bench,coverage,mutants``
    * - ``make synth``

@@ -211,6 +211,15 @@ Hold is not judged before the clock tree.
      - 0 (incremental global route)
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 2,472,329 with macros, 56% final
+   * - ``run15``
+     - ``bb36ef0``: release 1.3 with the three receive-path fixes; ``make signoff`` in a clean clone at 12 threads from an empty build folder, stopped in the second routed ECO round; then a probe of the three rounds with ``11da540``'s setup repair on its routed database (record)
+     - routed database and the first ECO round of A; B not built
+     - -0.273 after the tree, -0.766 after global-route repair, -0.353 extracted before the ECO, -1.113 after the first round; probe: -0.287, -0.106 and -0.122 after the three rounds
+     - -0.213 after the probe's third round
+     - +0.049 after the tree, +0.030 after the probe's third round (flow)
+     - 0 at global route
+     - 0 router violations; no sign-off
+     - not measured
 
 Releases
 --------
@@ -244,7 +253,7 @@ The commits between them change only documents, and for 1.3 also the recipe of t
    * - 1.3
      - ``run14``
      - ``6b1946a``
-     - 9f342fa
+     - ``9f342fa``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and each later release likewise from its own commit.
@@ -252,13 +261,16 @@ The release runs of 1.1 and 1.2 were started again from changed stages on newer 
 ``run13`` built release 1.2's design again on commit ``30596d6``, with the same databases, the same ``runs/signoff.csv`` and SIGNOFF PASS with ``--release`` at both levels (record of ``run13``).
 Release 1.3 is that design with the flow of ``30596d6``, and its release run ``run14`` built and signed it off from an empty build folder in one script, with no stage started again.
 Its ``make release`` was started a second time, eight minutes after its first start had stopped in its first second beside ``make handoff`` (record of ``run14``).
+The RTL of ``bb36ef0`` mends three receive-path defects of 1.3 for a release 1.4, but its release run ``run15`` did not close revision A's setup and was stopped, so 1.4 is not released and ``signoff/pending`` lists both levels (record of ``run15``).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``dcd3367``, the last change to ``rtl/`` and ``design.json``, and the freeze was declared in commit ``8a3e0ec``.
 A later RTL change needs a reason from a report, a review or a failing test.
-The RTL has changed once since, for release 1.2: the clock gate on the configuration registers of ``u_mgmt/u_regs``, whose reason is the 1.09 mW that ``run9``'s power breakdown gives them (plan, Power).
+The RTL has changed twice since.
+For release 1.2 it gained the clock gate on the configuration registers of ``u_mgmt/u_regs``, whose reason is the 1.09 mW that ``run9``'s power breakdown gives them (plan, Power).
+At commit ``bb36ef0``, towards release 1.4, it mends three receive-path defects of 1.3, each with a unit test that fails on 1.3's RTL: the descrambler's history at codeword lock, blocks cut short by two idle cycles or more, and a register read overtaken by its own frame's commit (record of ``run15``).
 
 The outline at the freeze came from ``run5``.
 With the synthesis hook, which keeps 37 more registers, ``run7`` gave a slightly smaller outline, and that one is now fixed.
@@ -291,7 +303,10 @@ Known weaknesses
 * The ``u_mgmt`` lane data registers and the frame units' answer registers are on the free clock. Each costs under 1 mW (``run9``), so none was gated (plan, Power). From release 1.2 the configuration registers of ``u_mgmt/u_regs`` are gated on their write enable and in reset, since both testbenches start with the reset low and give it no falling edge.
 * The design is about three times the planned 34,000 cells, and close to the sign-off's size bar (plan, Size).
 * P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (plan, Pipeline and latency).
-* The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports.
+* The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports. The 16 core chains have room for 9,600 flops, and the RTL of ``bb36ef0`` has 9,579 of them. A first version of its fixes added 253 flops and gave chains of 615, which CI's floorplan and scan-shift checks caught, so the fixes were rebuilt to add 6 (record of ``run15``).
+* The conflict terms of the held management read cover a read in flight in either of the two return stages before the last, or launched in the commit cycle itself. In the management unit bench all 8,744 conflicts fell on the later stage, and no test reaches the other two terms. They would be reached only by a read whose launch a bitmap or lookup access holds back.
+* The top-level testbench has no gap of two idle cycles after a short block 26 and no read that its own frame's commit overtakes. Those paths are tested only by the unit suites ``rx`` and ``mgmt``, and line coverage of the top-level bench leaves out the held management read.
+* Verilator 5.046 fills only the first element of an array pattern built from function calls. In the management unit bench the tests ``bad_frames`` and ``parity`` set their three command slots in that form, so slots 1 and 2 of those frames do nothing and the two tests check less than they seem to. They pass, and they were left as they are.
 * Two mutants survive the sign-off's mutant check, because its own proof gives no answer on them. Our formal checks (``make mutants-formal``) prove each mutated unit equivalent to the original (record *Mutant survivors: equivalence proofs*).
 * The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as the plan and the interface document state them. The clause text was not at hand to check them against.
 * The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds), and from release 1.2 the scripts use the derived figures (0.17 ns for the clock-edge count, 2% for B's touch-up band). On ``run12`` the third round sized one small buffer with no insertion before it, and the following ``repair_design`` stopped with ``EST-0104``. From ``run13`` the rule itself reads the extraction again whenever it sized a buffer and inserted none, in every round of A and B.
@@ -368,6 +383,10 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run14``'s ``make release`` at 12 jobs
      - 981
+   * - ``bb36ef0``
+     - 3
+     - ``run15``'s synthesis and placement at 12 threads
+     - 1,029
 
 Records
 -------
@@ -390,4 +409,5 @@ Records
    run12
    run13
    run14
+   run15
    mutants

@@ -1,8 +1,8 @@
 Mutant survivors: equivalence proofs
 ====================================
 
-The sign-off's mutant check catches 30 of 30 drawn mutants and 18 of 20 in control logic on the RTL of ``run7``, which is the current RTL.
-Two control mutants survive, in ``run7``'s final sign-off and again in a later run of the lock, design, bench and mutant checks alone.
+The sign-off's mutant check catches 30 of 30 drawn mutants and 18 of 20 in control logic, first on the RTL of ``run7`` and again on the current RTL of commit ``bb36ef0`` (in its CI run).
+The same two control mutants survive each time, in ``run7``'s final sign-off, in a later run of the lock, design, bench and mutant checks alone, and in the function checks of CI on ``bb36ef0``.
 The sign-off tries to prove a survivor harmless on the whole design, but for these two its proof ended without an answer (both proof logs are empty).
 We proved each of them equivalent to the original with a formal check of our own, so no bench of the top can catch them.
 
@@ -15,7 +15,7 @@ We proved each of them equivalent to the original with a formal check of our own
      - proved on
      - result
    * - 101
-     - ``rtl/dsrx_syndrome_gearbox.sv:194``, ``u_syndrome.u_gearbox.span``
+     - ``rtl/dsrx_syndrome_gearbox.sv:196``, ``u_syndrome.u_gearbox.span``
      - bit 0 inverted on the hold input of the counter's saturation mux
      - ``dsrx_syndrome_gearbox``
      - equivalent
