@@ -387,6 +387,10 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run15``'s synthesis and placement at 12 threads
      - 1,029
+   * - ``f941837``
+     - 8
+     - ``make unit``
+     - 780
 
 Records
 -------
