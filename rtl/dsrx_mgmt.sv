@@ -529,7 +529,11 @@ module dsrx_mgmt (
   // A register read returns 3 cycles after its launch, so the commit of its own
   // frame can come first. A read in flight whose register that commit writes
   // takes the value from before the commit, held here. Three slots give at most
-  // one such register a frame.
+  // one such register a frame: one slot writes it and another slot of the same
+  // frame addresses it. That register is found from the frame's slot fields,
+  // which stay in place until the commit, and not from the read launch. It is
+  // held whenever the commit writes it, whether or not the read is still in
+  // flight; the stale flags of the return stages decide which answer takes it.
   logic [15:0] written;
   logic        hold;
   logic [3:0]  hold_index;
@@ -539,10 +543,23 @@ module dsrx_mgmt (
   assign launch_index = register_index(address[launch_slot]);
 
   always_comb begin
-    written = 16'd0;
+    written    = 16'd0;
+    hold       = 1'b0;
+    hold_index = 4'd0;
     for (int slot = 0; slot < 3; slot++) begin
       if (register_write[slot]) begin
         written[register_index(address[slot])] = 1'b1;
+      end
+    end
+    for (int write_slot = 0; write_slot < 3; write_slot++) begin
+      for (int read_slot = 0; read_slot < 3; read_slot++) begin
+        if (read_slot != write_slot && register_write[write_slot]
+            && address_seq[read_slot] == end_step_seq[2]
+            && !bitmap_address(address[read_slot][15:10])
+            && register_index(address[read_slot]) == register_index(address[write_slot])) begin
+          hold       = 1'b1;
+          hold_index = register_index(address[write_slot]);
+        end
       end
     end
     stale_launch = commit && launch_valid && !launch_bitmap && address_seq[launch_slot] == end_step_seq[2]
@@ -551,8 +568,12 @@ module dsrx_mgmt (
       stale_step[step] = commit && return_valid[step] && !return_bitmap[step]
                          && return_seq[step] == end_step_seq[2] && written[return_index[step]];
     end
-    hold = stale_launch || stale_step != 2'd0;
-    hold_index = stale_launch ? launch_index : stale_step[0] ? return_index[0] : return_index[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (stale_launch || stale_step != 2'd0)
+      assert (hold && (stale_launch ? launch_index : stale_step[0] ? return_index[0] : return_index[1]) == hold_index)
+        else $error("stale read of a register that the commit does not hold");
   end
 
   dsrx_cg u_hold_cg (

@@ -801,6 +801,9 @@ module dsrx_mgmt_tb;
   // start position of the second frame.
   int placements = 0;
   int failed_placements = 0;
+  // Length of the frame under test with its FCS; 64 pads the slots as
+  // frame_body does, a shorter one cuts the payload after slot 2's fields.
+  int second_length = 64;
   int start_lane [2] = '{0, 0};
   int starts_ahead = 0;
 
@@ -862,6 +865,21 @@ module dsrx_mgmt_tb;
         end
       end
     end
+  endfunction
+
+  // Management frame of the given length, FCS included, holding the slots'
+  // payload cut or padded to fit
+  function automatic void short_body(ref byte unsigned body[$], input byte unsigned payload[$], input int length);
+    logic [31:0] fcs;
+    body.delete();
+    for (int i = 0; i < 6; i++) body.push_back(8'h10 + i);
+    for (int i = 0; i < 6; i++) body.push_back(8'h20 + i);
+    body.push_back(8'h88);
+    body.push_back(8'hB5);
+    foreach (payload[i]) if (body.size() < length - 4) body.push_back(payload[i]);
+    while (body.size() < length - 4) body.push_back(8'h00);
+    fcs = ~crc32_raw(32'hFFFFFFFF, body);
+    for (int i = 0; i < 4; i++) body.push_back(fcs[8*i +: 8]);
   endfunction
 
   // Start, preamble, body and terminate of one frame, giving the block of octet 0
@@ -927,7 +945,11 @@ module dsrx_mgmt_tb;
 
     llid = {1'b0, reg_mgmt_llid};
     slot_payload(payload, commands);
-    frame_body(body, 16'h88B5, payload, 0);
+    if (second_length == 64) begin
+      frame_body(body, 16'h88B5, payload, 0);
+    end else begin
+      short_body(body, payload, second_length);
+    end
     answer_reads(expect_body, body, commands);
     if (!fcs_ok(expect_body)) fail("answered frame FCS changed");
     repeat (idles - (7 - terminate_octet)) put(8'h07, 1, 8'h07);
@@ -1024,6 +1046,62 @@ module dsrx_mgmt_tb;
     report_placements();
   endtask
 
+  // Reads overtaken by their frame's commit, by the return stage they are in
+  int stale_first = 0;
+  int stale_later = 0;
+  int stale_launched = 0;
+
+  always @(posedge clk) begin
+    if (dut.stale_step[0]) stale_first++;
+    if (dut.stale_step[1]) stale_later++;
+    if (dut.stale_launch) stale_launched++;
+  end
+
+  // Frames of 55 to 60 octets that write a register in slot 0 or 1 and read
+  // it in slot 2: the read is still in the first return stage at the commit.
+  task automatic test_short_read_after_write();
+    command_t     setup;
+    command_t     commands[3];
+    logic [15:0]  addresses [3];
+    logic [31:0]  values [3];
+    addresses[0] = 16'h0003;
+    addresses[1] = 16'h0001;
+    addresses[2] = 16'h0012;
+    values[0]    = 32'hC765CCE2;
+    values[1]    = 32'h0000005A;
+    values[2]    = 32'h00008123;
+    for (int length = 55; length <= 60; length++) begin
+      second_length = length;
+      for (int a = 0; a < 3; a++) begin
+        for (int order = 1; order <= 2; order++) begin
+          // order 1: write in slot 0, read in slots 1 and 2; order 2: write
+          // in slot 0, read of address 0 in slot 1, read in slot 2
+          slot_orders(addresses[a], values[a], values[a] ^ 32'h0000_7F3C, 32'h0, order, setup, commands);
+          for (int i = 0; i < 40; i++) begin
+            write_then_frame(setup, commands, $urandom_range(10, 5), 1'($urandom_range(1)),
+                             1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(131),
+                             $urandom_range(13));
+          end
+        end
+        // Write in slot 1, read in slot 2
+        setup       = write(addresses[a], values[a]);
+        commands[0] = read(16'h0000);
+        commands[1] = write(addresses[a], values[a] ^ 32'h0000_1E5A);
+        commands[2] = read(addresses[a]);
+        for (int i = 0; i < 40; i++) begin
+          write_then_frame(setup, commands, $urandom_range(10, 5), 1'($urandom_range(1)),
+                           1'($urandom_range(1)), 1'($urandom_range(1)), $urandom_range(131),
+                           $urandom_range(13));
+        end
+      end
+    end
+    second_length = 64;
+    $display("STALE first stage %0d later stage %0d launched at the commit %0d",
+             stale_first, stale_later, stale_launched);
+    if (stale_first == 0) fail("no read was in the first return stage at its frame's commit");
+    report_placements();
+  endtask
+
   task automatic test_bitmap_read_after_write();
     for (int order = 0; order < 5; order++) begin
       sweep(16'h1155, 32'hC765CCE2, 32'h1AF2C33B, 32'h9D0E4471, order, 300);
@@ -1051,6 +1129,7 @@ module dsrx_mgmt_tb;
       "walk":       test_walk();
       "read_after_write_same_frame":        test_read_after_write();
       "bitmap_read_after_write_same_frame": test_bitmap_read_after_write();
+      "short_read_after_write_same_frame":  test_short_read_after_write();
       default:      fail("unknown test");
     endcase
     drain();

@@ -50,7 +50,8 @@ if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNC
 fi
 
 for test in walk filter registers counters bitmap same_frame bad_frames parity mpcp \
-            read_after_write_same_frame bitmap_read_after_write_same_frame; do
+            read_after_write_same_frame bitmap_read_after_write_same_frame \
+            short_read_after_write_same_frame; do
   log="$work/$test.log"
   timeout 300 "$work/obj/Vdsrx_mgmt_tb" +test="$test" >"$log" 2>&1
   status=$?
