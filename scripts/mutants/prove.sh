@@ -104,13 +104,15 @@ grep -F "at gate.$cell.${field[port]}[${field[bit]}]" "$out/miter.log" || fail "
 
 # Signal correspondence merges the flops that agree in both copies first, so
 # pdr is left with the few that differ. Without it pdr stalls on dsrx_mgmt.
+# Its induction runs over two frames: with one, pdr stalled on dsrx_mgmt once
+# the held read value took its register from the frame's slot fields.
 cat >"$out/prove.sby" <<EOF
 [options]
 mode prove
 timeout ${field[timeout]}
 
 [engines]
-abc scorr; pdr
+abc scorr -F 2; pdr
 
 [script]
 read_rtlil miter.il
