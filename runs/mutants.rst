@@ -45,7 +45,8 @@ How the proof is made
 ``scripts/mutants/prove.sh`` takes a case file (``tests/formal/*.mutant``) that names the unit, the cell to mutate, the change and a time limit.
 It reads the unit from the files of ``design.json`` with ``read_slang`` and the sign-off's clean-up passes, and flattens it.
 Yosys's ``mutate`` pass then makes the mutated copy from that netlist, on the same cell, pin and bit as the sign-off's list, so no mutated RTL is kept.
-A miter of the two copies asserts that every output agrees, and ``sby`` proves it with ``abc scorr; pdr``.
+A miter of the two copies asserts that every output agrees, and ``sby`` proves it with ``abc scorr -F 2; pdr``, signal correspondence by induction over two frames and then ``pdr``.
+With induction over one frame, ``pdr`` on ``fcs_last`` ran past the 1,200 s limit once the held management read took its register from the frame's slot fields (commit ``cb25e46``), where it had taken 38 s on the RTL before.
 The script fails when the proof fails, times out or crashes, when the target selects other than one cell, and when Yosys applies no mutation.
 
 A few points of the model need stating:
@@ -57,7 +58,7 @@ A few points of the model need stating:
 Results
 -------
 
-``make mutants-formal`` (``mk/mutants.mk``) runs both cases.
+``make mutants-formal`` (``mk/mutants.mk``) runs both cases. The figures below are from its run on commit ``7f405b4``, beside a layout run at 12 threads.
 
 .. list-table::
    :header-rows: 1
@@ -71,23 +72,23 @@ Results
      - ``dsrx_syndrome_gearbox``
      - 572
      - proved
-     - 3 s
+     - 1 s
    * - ``fcs_last``
      - ``dsrx_mgmt``
-     - 3,862
+     - 4,010
      - proved
-     - 41 s
+     - 116 s
 
 ::
 
     mutants: span_bit0, dsrx_syndrome_gearbox
     Add input inverter at gate.$procmux$5.A[0].
-    engine_0: Property proved.  Time =     0.02 sec
+    engine_0: Property proved.  Time =     0.01 sec
     summary: engine_0 (abc pdr) returned PASS
     DONE (PASS, rc=0)
     mutants: fcs_last, dsrx_mgmt
     Add input constant 1 at gate.$driver$u_fcs.last_q.D[0].
-    engine_0: Property proved.  Time =     0.87 sec
+    engine_0: Property proved.  Time =     0.43 sec
     summary: engine_0 (abc pdr) returned PASS
     DONE (PASS, rc=0)
     mutants: fcs_last PASS, the mutated dsrx_mgmt equals the original at every port and cut-out pin
