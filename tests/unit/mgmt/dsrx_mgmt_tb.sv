@@ -1013,9 +1013,22 @@ module dsrx_mgmt_tb;
     end
   endtask
 
+  // Reads overtaken by their frame's commit, by the return stage they are in
+  int stale_first = 0;
+  int stale_later = 0;
+  int stale_launched = 0;
+
+  always @(posedge clk) begin
+    if (dut.stale_step[0]) stale_first++;
+    if (dut.stale_step[1]) stale_later++;
+    if (dut.stale_launch) stale_launched++;
+  end
+
   task automatic report_placements();
     $display("PLACEMENTS %0d failed %0d starts in lane 0 %0d lane 1 %0d", placements, failed_placements,
              start_lane[0], start_lane[1]);
+    $display("STALE reads at their frame's commit: first return stage %0d, later stage %0d, launched then %0d",
+             stale_first, stale_later, stale_launched);
     if (start_lane[0] == 0 || start_lane[1] == 0) fail("frame starts not seen in both lanes");
   endtask
 
@@ -1045,17 +1058,6 @@ module dsrx_mgmt_tb;
     end
     report_placements();
   endtask
-
-  // Reads overtaken by their frame's commit, by the return stage they are in
-  int stale_first = 0;
-  int stale_later = 0;
-  int stale_launched = 0;
-
-  always @(posedge clk) begin
-    if (dut.stale_step[0]) stale_first++;
-    if (dut.stale_step[1]) stale_later++;
-    if (dut.stale_launch) stale_launched++;
-  end
 
   // Frames of 55 to 60 octets that write a register in slot 0 or 1 and read
   // it in slot 2: the read is still in the first return stage at the commit.
@@ -1096,8 +1098,6 @@ module dsrx_mgmt_tb;
       end
     end
     second_length = 64;
-    $display("STALE first stage %0d later stage %0d launched at the commit %0d",
-             stale_first, stale_later, stale_launched);
     if (stale_first == 0) fail("no read was in the first return stage at its frame's commit");
     report_placements();
   endtask
