@@ -304,7 +304,7 @@ Known weaknesses
 * The design is about three times the planned 34,000 cells, and close to the sign-off's size bar (plan, Size).
 * P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (plan, Pipeline and latency).
 * The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports. The 16 core chains have room for 9,600 flops, and the RTL of ``bb36ef0`` has 9,579 of them. A first version of its fixes added 253 flops and gave chains of 615, which CI's floorplan and scan-shift checks caught, so the fixes were rebuilt to add 6 (record of ``run15``).
-* The conflict terms of the held management read cover a read in flight in either of the two return stages before the last, or launched in the commit cycle itself. In the management unit bench all 8,744 conflicts fell on the later stage, and no test reaches the other two terms. A read in slot 38 of a management frame of 55 to 59 octets is still in the earlier stage at the commit, and no test reaches a read launched in the commit cycle.
+* The conflict terms of the held management read cover a read in flight in either of the two return stages before the last, or launched in the commit cycle itself. In the management unit bench all 8,744 conflicts of the 64-octet frames of ``read_after_write_same_frame`` fall on the later stage. A read in slot 38 of a management frame of 55 to 59 octets is still in the earlier stage at the commit, and no test reaches a read launched in the commit cycle. The test ``short_read_after_write_same_frame`` sends such frames, 55 to 60 octets long, and its reads were in the earlier stage at 138 commits and in the later at 550 (the management suite, ``tests/unit/mgmt/run.sh``, at commit ``9892014``).
 * The top-level testbench has no gap of two idle cycles after a short block 26 and no read that its own frame's commit overtakes. Those paths are tested only by the unit suites ``rx`` and ``mgmt``, and line coverage of the top-level bench leaves out the held management read.
 * Verilator 5.046 fills only the first element of an array pattern built from function calls. In the management unit bench the tests ``bad_frames`` and ``parity`` set their three command slots in that form, so slots 1 and 2 of those frames do nothing and the two tests check less than they seem to. They pass, and they were left as they are.
 * Two mutants survive the sign-off's mutant check, because its own proof gives no answer on them. Our formal checks (``make mutants-formal``) prove each mutated unit equivalent to the original (record *Mutant survivors: equivalence proofs*).
