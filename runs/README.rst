@@ -220,6 +220,24 @@ Hold is not judged before the clock tree.
      - 0 at global route
      - 0 router violations; no sign-off
      - not measured
+   * - ``run16``
+     - ``cb25e46``: ``bb36ef0`` with the held read value's register taken from the frame's slot fields, and the flow of ``11da540``; ``make signoff`` in a clean clone at 12 threads from an empty build folder, moved to ``eafc353`` (empty pending list) before its sign-off runs (record)
+     - final databases of A and B, GDS and whole sign-off runs; A: SIGNOFF FAIL on one net over the transition limit, B: SIGNOFF PASS; ``make release`` and ``make handoff`` not run
+     - -0.266 placed, -0.097 after the tree, -0.411 after global-route repair, -0.331 extracted before the ECO, +0.017, +0.062 and +0.062 after the three rounds (flow), +0.066 (sign-off)
+     - 0.000 final
+     - +0.031 final (flow), +0.026 at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 2,456,011 with macros, 56% after global route
+   * - ``run16`` B
+     - as ``run14`` B, on ``run16``'s A
+     - final database, GDS and whole sign-off run; SIGNOFF PASS
+     - -0.010 after round 1, +0.065 after round 4 (flow), +0.070 (sign-off)
+     - 0.000 after rounds 2 to 4
+     - +0.030 final (flow), +0.021 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 1,778,034 standard cells
 
 Releases
 --------
@@ -261,7 +279,8 @@ The release runs of 1.1 and 1.2 were started again from changed stages on newer 
 ``run13`` built release 1.2's design again on commit ``30596d6``, with the same databases, the same ``runs/signoff.csv`` and SIGNOFF PASS with ``--release`` at both levels (record of ``run13``).
 Release 1.3 is that design with the flow of ``30596d6``, and its release run ``run14`` built and signed it off from an empty build folder in one script, with no stage started again.
 Its ``make release`` was started a second time, eight minutes after its first start had stopped in its first second beside ``make handoff`` (record of ``run14``).
-The RTL of ``bb36ef0`` mends three receive-path defects of 1.3 for a release 1.4, but its release run ``run15`` did not close revision A's setup and was stopped, so 1.4 is not released and ``signoff/pending`` lists both levels (record of ``run15``).
+The RTL of ``bb36ef0`` mends three receive-path defects of 1.3 for a release 1.4, but its release run ``run15`` did not close revision A's setup and was stopped (record of ``run15``).
+With the held read value's register taken from the slot fields (``cb25e46``), the release run ``run16`` met setup and hold at both levels, and revision B passed its sign-off, but revision A failed the transition limit on one net that the routed rounds' own repair left with a ``sg13g2_buf_1``. So 1.4 is not released, ``make release`` did not run, and ``signoff/pending`` lists that check of ``dsrx`` (record of ``run16``).
 
 RTL freeze
 ----------
@@ -271,6 +290,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 The RTL has changed twice since.
 For release 1.2 it gained the clock gate on the configuration registers of ``u_mgmt/u_regs``, whose reason is the 1.09 mW that ``run9``'s power breakdown gives them (plan, Power).
 At commit ``bb36ef0``, towards release 1.4, it mends three receive-path defects of 1.3, each with a unit test that fails on 1.3's RTL: the descrambler's history at codeword lock, blocks cut short by two idle cycles or more, and a register read overtaken by its own frame's commit (record of ``run15``).
+At commit ``cb25e46`` the held value of that read takes its register from the frame's slot fields, with no flop added, because its select through the read launch missed setup in ``run15`` (record of ``run16``).
 
 The outline at the freeze came from ``run5``.
 With the synthesis hook, which keeps 37 more registers, ``run7`` gave a slightly smaller outline, and that one is now fixed.
@@ -314,7 +334,7 @@ Known weaknesses
 * Removing rebuffer chains once the design is routed globally crashed the router in ``run7``, so after global routing they are only reported and stay in place (records of ``run7`` and ``run8``).
 * The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's. On ``run7`` the fast lead had ended at 0.437 ns, on ``run9`` it read 0.577 ns (A) and 0.576 ns (B), and on ``run11`` 0.611 ns (A) and 0.612 ns (B), with 1.656 and 1.653 ns at the slow corner.
 * Revision B takes four ECO rounds where A takes three, the last one for what lies within 2% of a limit (plan, Revision B).
-* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B).
+* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B). A's routed rounds do the same, and they split with a ``sg13g2_buf_1`` judged on placement estimates. In ``run16`` one such buffer, added by the third round after its rule had sized the net's driver from the extraction, drove a routed net of about 600 um with six diodes at 1.46 ns, over the 1.2 ns limit, and A failed its sign-off on it (record of ``run16``).
 * B's 0.8 ns transition limit stands in ``eco/dsrx_b.sdc``, because the locked limits fix 1.2 ns (plan, Revision B).
 * In the RTL comparison, 43 of the 31,095 compare points (the solvers' ``b_delta`` registers among them) rest on 20,000 random cycles rather than a proof (``run11``).
 * Up to ``run4`` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow of ``run2`` to ``run4`` (record of ``run4``).
@@ -391,6 +411,14 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 8
      - ``make unit``
      - 780
+   * - ``be6a0e7``
+     - 3
+     - ``run16``'s routed ECO rounds at 12 threads
+     - 1,144
+   * - ``eafc353``
+     - 3
+     - ``run16``'s sign-off runs at 12 jobs
+     - 1,197
 
 Records
 -------
@@ -414,4 +442,5 @@ Records
    run13
    run14
    run15
+   run16
    mutants

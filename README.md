@@ -13,10 +13,11 @@ The picture shows the final database of revision A in `run14`. The nine codeword
 ## Status
 
 Release 1.3 of both revisions is signed off, and it is the design to integrate.
-The RTL at the head of the repository (commit `bb36ef0` and later) mends three receive-path defects of 1.3 towards a release 1.4: the descrambler's history at each codeword lock, blocks cut short by two idle cycles or more, and a management read overtaken by its own frame's commit.
+The RTL at the head of the repository (commit `cb25e46` and later) mends three receive-path defects of 1.3 towards a release 1.4: the descrambler's history at each codeword lock, blocks cut short by two idle cycles or more, and a management read overtaken by its own frame's commit.
 Each fix has a unit test that fails on 1.3's RTL, and the top-level testbench and CI pass, with the latency (106 cycles) and throughput (27.298 cycles a codeword) of 1.3.
-That RTL is not laid out and signed off.
-Its release run `run15` was stopped in revision A's routed ECO at -1.113 ns of setup, and a probe with the routed rounds of commit `11da540` still ended at -0.122 ns on the new held read value in `u_mgmt` (runs, record of `run15`).
+That RTL is laid out but not signed off.
+Its release run `run16` met setup and hold at both levels (+0.066 and +0.026 ns for A at sign-off), and revision B passed its sign-off, but revision A failed the transition check on one net of the codeword buffer's write address, at 1.457 ns against the 1.2 ns limit.
+The routed rounds' own fanout repair had split that net with a `sg13g2_buf_1`, so 1.4 is not released, `make release` did not run, and `signoff/pending` lists that check (runs, record of `run16`).
 The figures below are those of release 1.3.
 
 Release 1.3's release run `run14` built both revisions and ran `make signoff`, `make release` and `make handoff` in a clean clone of commit `6b1946a`, from an empty build folder at the pinned 12 threads, with no stage started again.
@@ -38,7 +39,7 @@ Every release builds again from its commit, for example 1.0 with `git checkout 8
 
 ## What is open
 
-- From commit `cb25e46` the held read value in `u_mgmt` takes its register from the frame's slot fields, not from the read launch. That RTL has no sign-off run yet.
+- Release 1.4 is not signed off. Revision A of `run16` has one net over the transition limit, which a `sg13g2_buf_1` from the routed rounds' fanout repair drives. The rounds need a change there, tried on `run16`'s routed database, and then a new release run with `make release` and `make handoff`.
 - The clock groups still arrive over a spread of 0.80 ns at the slow corner, so the port registers lie within 0.331 ns (A) and 0.298 ns (B) of their mean clock arrival in `func`, against the 0.5 ns bar (1.0 had 0.313 ns).
 - The tree stage judges clock slew at the typical corner on placement estimates, and one gate clock pin read 1.96 times its estimate after routing, so only the sign-off judges the routed clock slew.
 - The sign-off's DRC ran the kit's main rule set only. The extra rule sets and the density rules were not run, and metal fill is left to the chip.
