@@ -537,6 +537,7 @@ The ECO therefore places some buffers by rule from the extracted figures before 
 The ECO changes no clock net. It counts the register clock pins whose edge is slower than 0.17 ns at the slow corner (150 ps at the typical corner times 1.18, the smallest ratio of slow to typical clock-pin edges seen, as derived under Routed ECO thresholds).
 
 The resizer then repairs transition and load with a 15% margin, setup and hold, only the new and resized cells are legalised, and only the nets on changed cells are routed again.
+Its transition and load repair may not use ``sg13g2_buf_1``: it counts antenna diodes against the fanout limit, which the sign-off does not, and splits such nets on placement estimates, and in ``run16`` one of its ``sg13g2_buf_1`` drove a routed net at 1.46 ns against the 1.2 ns limit.
 Those nets are repaired on placement estimates, so the ECO runs three times. Each later round takes the fill out of the round before's final database, reads its extraction, and repeats the rules and the repairs, and the final stage after it fills and extracts again. The third round was added when the second round of a start of ``run11``, at +0.103 ns on its estimates, came out at -0.061 ns on its extraction.
 
 Power

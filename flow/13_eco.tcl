@@ -67,7 +67,14 @@ report_stage "routed, extracted, buffered by rule"
 
 # Transition and load with 15% margin, since the sign-off's slow corner may
 # read the wires a little longer than these scaled ones.
+# No sg13g2_buf_1 for its repairs: it counts antenna diodes against the
+# fanout limit and splits such nets on placement estimates, and in run16 a
+# sg13g2_buf_1 it added drove about 600 um of routed wire and six diodes at
+# 1.46 ns. The rule above sizes drivers before this repair, so it never
+# sees the buffers that the repair adds.
+set_dont_use {sg13g2_buf_1}
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use {sg13g2_buf_1}
 
 # Setup repair sizes and swaps only. Its rebuffering built chains of up to 36
 # single buffers here, which the routed rounds cannot take out, and the rule

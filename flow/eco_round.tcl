@@ -37,7 +37,14 @@ proc eco_repair {stage prefix} {
     eco_buffer_drivers $stage [dict merge $path_drivers $drivers]
     eco_report_stage $stage "routed, extracted, buffered by rule"
 
+    # No sg13g2_buf_1 for its repairs: it counts antenna diodes against the
+    # fanout limit and splits such nets on placement estimates, and in run16 a
+    # sg13g2_buf_1 it added drove about 600 um of routed wire and six diodes at
+    # 1.46 ns. The rule above sizes drivers before this repair, so it never
+    # sees the buffers that the repair adds.
+    set_dont_use {sg13g2_buf_1}
     repair_design -slew_margin 15 -cap_margin 15
+    unset_dont_use {sg13g2_buf_1}
 
     # Setup repair sizes and swaps only. Its rebuffering built chains of up to 36
     # single buffers here, which the routed rounds cannot take out, and the rule
