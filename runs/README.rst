@@ -334,7 +334,7 @@ Known weaknesses
 * Removing rebuffer chains once the design is routed globally crashed the router in ``run7``, so after global routing they are only reported and stay in place (records of ``run7`` and ``run8``).
 * The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's. On ``run7`` the fast lead had ended at 0.437 ns, on ``run9`` it read 0.577 ns (A) and 0.576 ns (B), and on ``run11`` 0.611 ns (A) and 0.612 ns (B), with 1.656 and 1.653 ns at the slow corner.
 * Revision B takes four ECO rounds where A takes three, the last one for what lies within 2% of a limit (plan, Revision B).
-* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B). A's routed rounds do the same, and they split with a ``sg13g2_buf_1`` judged on placement estimates. In ``run16`` one such buffer, added by the third round after its rule had sized the net's driver from the extraction, drove a routed net of about 600 um with six diodes at 1.46 ns, over the 1.2 ns limit, and A failed its sign-off on it (record of ``run16``).
+* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B). A's routed rounds do the same. In ``run16`` the third round split a net so with a ``sg13g2_buf_1`` judged on placement estimates, after its rule had sized the net's driver from the extraction, and that buffer drove about 600 um of routed wire and six diodes at 1.46 ns, over the 1.2 ns limit, so A failed its sign-off. From commit ``0131c6e`` A's rounds repair without ``sg13g2_buf_1``, which closed that net in a probe of the third round, and no release run has that flow yet (record of ``run16``).
 * B's 0.8 ns transition limit stands in ``eco/dsrx_b.sdc``, because the locked limits fix 1.2 ns (plan, Revision B).
 * In the RTL comparison, 43 of the 31,095 compare points (the solvers' ``b_delta`` registers among them) rest on 20,000 random cycles rather than a proof (``run11``).
 * Up to ``run4`` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow of ``run2`` to ``run4`` (record of ``run4``).

@@ -184,8 +184,15 @@ That change was not kept.
 What the next release run needs
 -------------------------------
 
-The routed rounds must not split a net by the fanout count of its antenna diodes, or must not leave the split net's new buffer at ``sg13g2_buf_1`` on a routed net of this length.
-Either change to the flow needs a probe of the three rounds on this run's routed database before a new release run from an empty build folder, which takes about four hours with ``make release``.
+From commit ``0131c6e`` the routed rounds of A keep ``sg13g2_buf_1`` out of their ``repair_design`` (``set_dont_use`` around it, in ``flow/13_eco.tcl`` and ``flow/eco_round.tcl``).
+A probe of the third round with that change, on copies of this run's ``16_final`` database and its extraction at six threads, outside ``make``, ended with::
+
+    worst slack max 0.062
+    tns max 0.000
+    worst slack min 0.031
+
+and the flow's final report of that database listed no pin over the transition limit. Its fanout list still names ``fanout32888/X`` at 9 of 8, which counts the six antenna diodes, as the sign-off does not.
+Only the third round was probed. A new release run from an empty build folder, with ``make release`` and ``make handoff``, has to show the change on all three rounds; it takes about four hours.
 
 Ten worst setup paths
 ---------------------

@@ -39,7 +39,7 @@ Every release builds again from its commit, for example 1.0 with `git checkout 8
 
 ## What is open
 
-- Release 1.4 is not signed off. Revision A of `run16` has one net over the transition limit, which a `sg13g2_buf_1` from the routed rounds' fanout repair drives. The rounds need a change there, tried on `run16`'s routed database, and then a new release run with `make release` and `make handoff`.
+- Release 1.4 is not signed off. Revision A of `run16` has one net over the transition limit, which a `sg13g2_buf_1` from the routed rounds' fanout repair drives. From commit `0131c6e` those rounds keep `sg13g2_buf_1` out of that repair, and a probe of the third round on `run16`'s routed database then left no pin over the limit, but no release run has that flow yet. A new release run from an empty build folder, with `make release` and `make handoff`, is the next step.
 - The clock groups still arrive over a spread of 0.80 ns at the slow corner, so the port registers lie within 0.331 ns (A) and 0.298 ns (B) of their mean clock arrival in `func`, against the 0.5 ns bar (1.0 had 0.313 ns).
 - The tree stage judges clock slew at the typical corner on placement estimates, and one gate clock pin read 1.96 times its estimate after routing, so only the sign-off judges the routed clock slew.
 - The sign-off's DRC ran the kit's main rule set only. The extra rule sets and the density rules were not run, and metal fill is left to the chip.
