@@ -162,13 +162,13 @@ The ``--record`` of ``make signoff`` wrote the figures of this run into the clon
 The transition miss
 -------------------
 
-The ten pins over the limit are the loads of one net, ``net32870``: the D pin of ``u_cwbuf/g_slice[1].u_slice/write_address_q[4]``, the buffers ``fanout32876`` and ``fanout32877`` that feed the same bit of slices 0 and 5, and six antenna diodes.
+The ten pins over the limit are the loads of one net, ``net32870``: the D pin of ``u_cwbuf/g_slice[1].u_slice/write_address_q[4]``, the buffer ``fanout32876`` that feeds the same bit of slices 0 and 5, the buffer ``fanout32877``, whose own net holds only six more antenna diodes, and six antenna diodes.
 Its driver ``fanout32888`` is a ``sg13g2_buf_1`` beside the first load, and the net runs about 350 um west and 260 um north from it.
 The flow's own final report (``reports/final_drv.txt``) shows the same ten pins, with 1.46 ns at ``fanout32877/A``.
 
 The routed rounds made it so:
 
-* The second round's ``repair_design`` split the bit's loads with three ``sg13g2_buf_1`` cells, ``fanout32876`` to ``fanout32878``, on placement estimates.
+* The second round's ``repair_design`` split the bit's loads with three ``sg13g2_buf_1`` cells, ``fanout32876`` to ``fanout32878``, on placement estimates (they are not in the first round's log, and their numbers follow the second round's rule buffers).
   After that round's reroute and antenna repair, ``fanout32878`` drove the far loads and six antenna diodes, nine pins in all, and its net read 1.39 ns at ``fanout32877/A`` on the extraction of the round's final database.
 * At the start of the third round the rule of ``flow/eco_fixes.tcl`` found that net over the limit and sized ``fanout32878`` up to ``sg13g2_buf_8`` (``17_eco: 1 drivers over a limit``).
 * The resizer's ``repair_design`` then counted nine pins on that net, the antenna diodes among them, against the fanout limit of 8 (``RSZ-0035 Found 2 fanout violations``), and split it again with a new ``sg13g2_buf_1``, ``fanout32888``, placed beside the driver and driving all the far loads.
