@@ -419,6 +419,14 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run16``'s sign-off runs at 12 jobs
      - 1,197
+   * - ``a556bf2``
+     - 8
+     - a probe of ``run16``'s third routed round at 6 threads
+     - 889
+   * - ``d5b03d1``
+     - 8
+     - nothing
+     - 889
 
 Records
 -------
