@@ -6,18 +6,16 @@ The raw line from the SerDes gearbox enters on the west edge, the two MAC lanes 
 This note gives what the chip needs to place, connect, time and test it.
 What the ports do is specified in the interface document (*motmot-dsrx interface*), and the plan (*motmot-dsrx plan*) derives the outline, the grid and the clock tree.
 
-Every measured figure below comes from ``run12``, the release run of 1.2, on its final databases (``build/run12/final.odb`` for revision A, ``build/run12/b/final.odb`` for revision B).
-Release 1.1 rebuilt the clock tree, so its clock figures and power differed from those of 1.0 (``run8`` and ``run9``).
-Release 1.2 adds one clock gate, on the configuration registers of ``u_mgmt/u_regs`` (107 clock gates instead of 106), so the netlist, the placement, the clock tree and the figures all moved a little, and every table was refreshed from ``run12``.
-Release 1.3 has the same databases. Its release run ``run14`` printed the insertion delays and the SRAM clock lead of both revisions figure for figure as below, and its sign-off gave the same port register spread and IR drop. Its other tables were not compared line by line.
+Every measured figure below comes from ``run17``, the release run of 1.4, on its final databases (``build/run17/final.odb`` for revision A, ``build/run17/b/final.odb`` for revision B).
+Release 1.4 mends three receive-path defects in the RTL and was laid out again from an empty build folder, so its netlist, placement, clock tree and figures are its own, and every table below was refreshed from ``run17``.
 The tables marked *(figures script)* were printed by ``scripts/integration_figures.tcl``, whose use is given at the end, and each of them names the run in its title.
-``make handoff BUILD=build/run12`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run12/handoff``.
-The scan chains come from the scan shift simulation that ``make signoff BUILD=build/run12`` ran on both final databases, and the port register spread and the IR drop from the sign-off of each revision.
+``make handoff BUILD=build/run17`` printed them, with the views, the view checks, the SRAM clock lead and the distances from the die edge, into ``build/run17/handoff``.
+The scan chains come from the scan shift simulation that ``make signoff BUILD=build/run17`` ran on both final databases, and the port register spread and the IR drop from the sign-off of each revision.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outline, ``run12`` (figures script)
+.. list-table:: Outline, ``run17`` (figures script)
    :header-rows: 1
 
    * - box
@@ -38,10 +36,10 @@ Its port budgets assume the gearbox next to the west pins and the MAC beyond a c
 The outline is fixed, and revision B has the same outline, pins and abstract as A (the two LEF files are identical).
 
 The block expects no keep-out outside its die box.
-Its cells and Metal1 rails stay at least 9.84 um inside the die edge (the well of the row ends) and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin (``scripts/gds_margins.py`` on ``run12``'s GDS of A and of B).
-Away from the pins, A's wires come to within 0.275 um of the edge on Metal2, 0.315 um on Metal3, 0.695 um on Metal4 and 1.580 um on Metal5.
+Its cells and Metal1 rails stay at least 9.84 um inside the die edge (the well of the row ends) and its TopMetal1 straps 10.71 um, and only the pins and signal wires on Metal2 to Metal5 enter that margin (``scripts/gds_margins.py`` on ``run17``'s GDS of A and of B).
+Away from the pins, A's wires come to within 0.375 um of the edge on Metal2, 0.335 um on Metal3, 0.920 um on Metal4 and 4.520 um on Metal5.
 B's come as close on Metal2 to Metal4, and to 1.160 um on Metal5, at the south edge.
-The closest are a Metal2 and a Metal3 shape at the north edge and a Metal4 shape at the south edge, all inside the pins' 0.72 um depth.
+The closest are a Metal2 and a Metal3 shape at the west edge, inside the pins' 0.72 um depth, and a Metal4 shape at the east edge.
 The chip's own wires on Metal2 to Metal5 must therefore keep each layer's spacing from the die edge, as they do from the abstract's obstruction.
 The abstract obstructs Metal1 to TopMetal1 over the whole die box, so the chip routes only TopMetal2 over the block.
 The chip must leave the three pin windows below free for its own fan-out on the pin layers.
@@ -53,7 +51,7 @@ Signal pins sit on the die edge, 0.72 um deep and 0.2 um wide.
 The LEF gives the rectangle of each pin, and the table gives the windows.
 Positions are the lower edge of a pin along its edge (y on the west and east edges, x on the north edge).
 
-.. list-table:: Signal pins, ``run12`` (figures script)
+.. list-table:: Signal pins, ``run17`` (figures script)
    :header-rows: 1
 
    * - edge
@@ -95,77 +93,75 @@ Clocks
 ``clk_core`` times everything but the loss-of-signal watchdog, which runs on ``clk_ref``.
 Each clock enters at one pin and is buffered inside the block, so the chip delivers it to the pin only.
 Inside, ``clk_core`` runs through the flow's own tree, built level by level, in which every register sits the same number of stages below the pin (the plan, section Clock tree).
-The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.69 ns (slow corner) and 0.62 ns (fast corner) before the registers' mean.
-``make sram-lead`` on ``run12`` measured the lead with the derate, against the latest SRAM clock pin, at 1.698 and 0.628 ns in A and 1.674 and 0.621 ns in B.
-The worst SRAM input hold slack is 0.613 ns at the slow corner and 0.262 ns at the fast one in A, and 0.581 and 0.237 ns in B.
+The SRAM clock pins hang on a branch of their own that leads the register tree (the plan, section Margins), so the macros see the clock about 1.69 ns (slow corner) and 0.63 ns (fast corner) before the registers' mean.
+``make sram-lead`` on ``run17`` measured the lead with the derate, against the latest SRAM clock pin, at 1.687 and 0.627 ns in A and 1.690 and 0.627 ns in B.
+The worst SRAM input hold slack is 0.606 ns at the slow corner and 0.246 ns at the fast one in A, and 0.602 and 0.231 ns in B.
 
 Insertion delay is the arrival at the sinks' clock pins from the clock pin, with the routed wires extracted at each corner and without the SDC's 5% derate, which the chip applies itself.
 The extraction is the flow's: nominal at the typical corner, scaled by 1.12 at the slow corner and by 0.88 at the fast one.
 
-.. list-table:: Insertion delay in ns, revision A, ``run12`` (figures script)
+.. list-table:: Insertion delay in ns, revision A, ``run17`` (figures script)
    :header-rows: 1
 
    * - sinks
      - slow (1.08 V, 125 C)
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
-   * - ``clk_core``, 9,573 register clock pins, mean
-     - 4.099
-     - 2.542
-     - 1.654
+   * - ``clk_core``, 9,579 register clock pins, mean
+     - 4.157
+     - 2.582
+     - 1.678
    * - ``clk_core``, register clock pins, range
-     - 3.808 to 4.617
-     - 2.354 to 2.876
-     - 1.534 to 1.888
+     - 3.870 to 4.643
+     - 2.402 to 2.893
+     - 1.558 to 1.893
    * - ``clk_core``, 20 SRAM clock pins, range
-     - 1.799 to 2.482
-     - 1.126 to 1.540
-     - 0.731 to 0.993
+     - 1.822 to 2.551
+     - 1.143 to 1.580
+     - 0.745 to 1.018
    * - ``clk_ref``, 11 register clock pins, mean (range)
-     - 0.751 (0.742 to 0.759)
-     - 0.460 (0.454 to 0.465)
-     - 0.288 (0.284 to 0.291)
+     - 0.685 (0.661 to 0.704)
+     - 0.423 (0.408 to 0.435)
+     - 0.267 (0.258 to 0.275)
 
-.. list-table:: Insertion delay in ns, revision B, ``run12`` (figures script)
+.. list-table:: Insertion delay in ns, revision B, ``run17`` (figures script)
    :header-rows: 1
 
    * - sinks
      - slow
      - typical
      - fast
-   * - ``clk_core``, 9,573 register clock pins, mean
-     - 4.099
-     - 2.543
-     - 1.655
+   * - ``clk_core``, 9,579 register clock pins, mean
+     - 4.128
+     - 2.564
+     - 1.666
    * - ``clk_core``, register clock pins, range
-     - 3.810 to 4.572
-     - 2.356 to 2.849
-     - 1.535 to 1.874
+     - 3.848 to 4.601
+     - 2.388 to 2.879
+     - 1.549 to 1.890
    * - ``clk_core``, 20 SRAM clock pins, range
-     - 1.826 to 2.505
-     - 1.140 to 1.553
-     - 0.739 to 1.001
+     - 1.803 to 2.519
+     - 1.129 to 1.561
+     - 0.735 to 1.006
    * - ``clk_ref``, 11 register clock pins, mean (range)
-     - 0.747 (0.740 to 0.753)
-     - 0.458 (0.453 to 0.462)
-     - 0.287 (0.284 to 0.289)
+     - 0.685 (0.661 to 0.704)
+     - 0.423 (0.408 to 0.435)
+     - 0.268 (0.258 to 0.275)
 
-B keeps A's clock tree, and its insertion delays differ from A's by at most 0.045 ns (the latest register at the slow corner, 4.572 ns in B against 4.617 ns in A).
-The SRAM clock pins are up to 0.027 ns later in B, from the loads and wires that its hold and transition buffers added beside the tree.
-The latest register is earlier in B because B's extraction gives the H-tree net ``clk_htree_2_net`` 103.9 fF against 154.7 fF in A.
-Its wire is the same in both, but three signal nets beside it that B's first two rounds routed again no longer run next to it, so its coupling falls from 103.9 to 36.9 fF, and the registers below it are clocked up to 0.043 ns earlier at the slow corner.
-Only the slow corner was traced.
+B keeps A's clock tree, and every insertion delay is a little earlier in B than in A: the register mean by 0.029 ns and the latest register by 0.042 ns (4.601 ns in B against 4.643 ns in A), and the SRAM clock pins by 0.019 to 0.032 ns, at the slow corner.
+B's slow extraction gives the nets next to the root less capacitance than A's: ``clk_core_register_root_net`` 52.7 fF against 69.0 fF, ``clk_sram_root_net`` 58.7 fF against 72.7 fF, and ``clk_htree_0_net`` and ``clk_htree_1_net`` 14.3 and 20.6 fF less.
+B changes no clock cell. Whether the change lies in those nets' own wires or in the signal wires beside them that B's rounds routed again was not traced, and only the slow corner's extraction was compared.
 
 The Liberty views give each clock pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken over rise and fall.
-For ``clk_core`` they read 1.70 to 4.52 ns at the slow corner, 1.06 to 2.81 ns at the typical one and 0.69 to 1.85 ns at the fast one in A, and 1.72 to 4.48, 1.08 to 2.79 and 0.70 to 1.83 ns in B.
+For ``clk_core`` they read 1.72 to 4.55 ns at the slow corner, 1.08 to 2.83 ns at the typical one and 0.70 to 1.85 ns at the fast one in A, and 1.70 to 4.51, 1.07 to 2.82 and 0.69 to 1.85 ns in B.
 The minimum is the SRAM branch's.
 
 The figures above assume the SDC's driver, an ``sg13g2_buf_2`` at each input pin, and a stronger driver shortens them slightly.
-In both revisions each clock pin drives one ``sg13g2_buf_16`` beside it, ``clk_core_root`` about 28 um from the ``clk_core`` pin (21 um east and 7 um south) and ``clk_ref_root`` about 18 um from the ``clk_ref`` pin (5 um east and 13 um south).
+In both revisions each clock pin drives one ``sg13g2_buf_16`` beside it, ``clk_core_root`` about 25 um from the ``clk_core`` pin (21 um east and 4 um north) and ``clk_ref_root`` about 18 um from the ``clk_ref`` pin (5 um east and 13 um south).
 These are Manhattan distances from the pin to the buffer's input, on coordinates that the figures script prints to the micrometre.
 Each clock pin is therefore a small load, and the edge it needs from the chip is that of a short net.
 
-.. list-table:: Clock pins as loads, ``run12`` A and B (figures script and Liberty views)
+.. list-table:: Clock pins as loads, ``run17`` A and B (figures script and Liberty views)
    :header-rows: 1
 
    * - pin
@@ -173,13 +169,13 @@ Each clock pin is therefore a small load, and the edge it needs from the chip is
      - Liberty pin capacitance, slow, typical and fast (pF)
      - edge at the pin and at the first buffer with ``sg13g2_buf_2``, slow (ns)
    * - ``clk_core``
-     - 0.0397 to 0.0403 (0.0041 of wire)
-     - 0.0403, 0.0410, 0.0418
-     - 0.118, 0.140
+     - 0.0389 to 0.0395 (0.0033 of wire)
+     - 0.0395, 0.0402, 0.0412
+     - 0.116, 0.137
    * - ``clk_ref``
-     - 0.0380 to 0.0387 (0.0024 of wire)
-     - 0.0387, 0.0395, 0.0405
-     - 0.114, 0.135
+     - 0.0377 to 0.0383 (0.0021 of wire)
+     - 0.0383, 0.0392, 0.0403
+     - 0.113, 0.134
 
 The net figures include the SDC's 20 fF at each input pin, and so does the Liberty views' pin capacitance, since the views are written with the SDC's loads in place (``flow/views.tcl``): each input pin of the models reads 20 fF more than the block presents, which errs on the side of the chip's driver.
 Both clocks were closed with 220 ps of setup uncertainty and 40 ps (A) or 60 ps (B) of hold uncertainty, which must cover the jitter that the chip delivers at the pins.
@@ -213,7 +209,8 @@ The block was closed to the budgets below (``flow/dsrx_func.sdc``, ``flow/dsrx_s
 Input and output delays count from the mean clock arrival at the block's registers, not from the clock pin.
 The SDC gives that point as the clock pin of a register whose arrival lies near the mean (``-reference_pin``).
 The chip should therefore clock the gearbox's launching flops and the MAC's capturing flops at about the block's mean insertion delay (table above).
-The sign-off of ``run12`` kept every ``clk_core`` port register within 0.331 ns (A) and 0.298 ns (B) of that mean in ``func``, and within 0.401 ns (A) and 0.357 ns (B) in ``shift``, at the slow corner, where the spread is largest.
+The sign-off of ``run17`` kept every ``clk_core`` port register within 0.478 ns (A) and 0.443 ns (B) of that mean at the slow corner, where the spread is largest, in ``func`` and in ``shift`` alike.
+In both the furthest is the last flop of chain 0, ``u_cwbuf/g_slice[2].u_slice/read_data[11]``, which drives ``scan_out[0]`` and is clocked after the mean. The sign-off counts the scan ports among the port registers in ``func``, and the spread of the ``mac_*`` and ``rx_*`` registers alone was not measured on the final databases.
 The sign-off allows 0.5 ns in ``func`` and 1.2 ns in ``shift``.
 
 .. list-table:: Port budgets
@@ -278,7 +275,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs' 
 Its pins are the vertical TopMetal1 straps of its own grid, and TopMetal2 is left empty for the chip.
 The chip must run horizontal TopMetal2 straps across the block and connect them with TopVia2 to every ``VDD`` and ``VSS`` strap of the table.
 
-.. list-table:: Supply pins on TopMetal1, ``run12`` A and B (figures script)
+.. list-table:: Supply pins on TopMetal1, ``run17`` A and B (figures script)
    :header-rows: 1
 
    * - net
@@ -301,40 +298,40 @@ The chip must run horizontal TopMetal2 straps across the block and connect them 
      - 10.71 to 1,667.61
 
 The specification allows a static IR drop of 3% per rail over the chip and the block together.
-The sign-off of ``run12`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
+The sign-off of ``run17`` fed the block over every TopMetal1 pin at 1.2 V and the workload's power, and read the drops below, which leave the rest of the 3% to the chip's grid.
 
-.. list-table:: Static IR drop, ``run12`` sign-off
+.. list-table:: Static IR drop, ``run17`` sign-off
    :header-rows: 1
 
    * - revision, power
      - ``VDD`` drop
      - ``VSS`` drop
      - left to the chip's grid
-   * - A, 117.4 mW
-     - 0.911 mV (0.0759%)
-     - 0.806 mV (0.0672%)
-     - 2.9241% on ``VDD`` (35.1 mV at 1.2 V), 2.9328% on ``VSS``
-   * - B, 118.5 mW
-     - 0.910 mV (0.0758%)
-     - 0.788 mV (0.0657%)
-     - 2.9242% on ``VDD``, 2.9343% on ``VSS``
+   * - A, 117.5 mW
+     - 1.085 mV (0.0904%)
+     - 0.836 mV (0.0697%)
+     - 2.9096% on ``VDD`` (34.9 mV at 1.2 V), 2.9303% on ``VSS``
+   * - B, 118.4 mW
+     - 1.062 mV (0.0885%)
+     - 0.804 mV (0.0670%)
+     - 2.9115% on ``VDD``, 2.9330% on ``VSS``
 
 Because the sign-off fed each strap along its whole length, the drop along TopMetal1 between the chip's TopMetal2 straps comes out of the chip's share.
-By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.04 mV for TopMetal2 straps 200 um apart and 0.16 mV at 400 um (A's 117.4 mW).
+By hand, with the workload current spread evenly over the 52 ``VDD`` straps and TopMetal1 at 0.021 ohm a square, it is about 0.04 mV for TopMetal2 straps 200 um apart and 0.16 mV at 400 um (A's 117.5 mW).
 
 Scan
 ----
 
-Every one of the 9,584 flops is a scan flop, on 17 chains ordered by placement, one domain to a chain.
+Every one of the 9,590 flops is a scan flop, on 17 chains ordered by placement, one domain to a chain.
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at most 600 flops.
 
-.. list-table:: Scan chains, ``run12`` final netlists of A and B (scan shift simulation)
+.. list-table:: Scan chains, ``run17`` final netlists of A and B (scan shift simulation)
    :header-rows: 1
 
    * - chains
      - clock
      - flops a chain
-   * - 0 to 15 (1, 4, 7, 11 and 14 hold 599)
+   * - 0 to 15 (1, 4, 8, 11 and 14 hold 598)
      - ``clk_core``
      - 598 or 599
    * - 16
@@ -344,14 +341,14 @@ Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and a chain may hold at m
 Both clocks shift at 25 MHz (40 ns) with ``scan_en`` high, and the scan ports have half the period outside the block (Port budgets).
 ``scan_en`` also opens every clock gate.
 ``test_mode`` high bypasses both reset synchronisers, so that the reset pins reach the flops directly, and both resets must then be held high during shift.
-The scan shift simulation shifts through every chain of ``run12``'s final netlists with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
+The scan shift simulation shifts through every chain of ``run17``'s final netlists with both clocks at 25 MHz in phase, ``test_mode`` and ``scan_en`` high and the resets high.
 No test patterns were generated, and the fault coverage is not known.
 
 SRAM test pins
 --------------
 
 The macros' BIST inputs are not brought out.
-Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run12`` A and B).
+Every ``A_BIST_*`` and ``B_BIST_*`` input of the 11 macros (1,092 pins) is tied low by ``sg13g2_tielo`` cells, and every ``A_DLY`` and ``B_DLY`` (20 pins) is tied high by ``sg13g2_tiehi`` (figures script, ``run17`` A and B).
 The two-port slices' unused functional inputs (port A's read enable, port B's write enable, data and mask) are tied low as well.
 The chip therefore cannot run the macros' BIST, and the arrays can be exercised only through the function: the bitmap by management reads and writes, and the codeword buffer by traffic.
 The macros are not on the scan chains, while the flops around them are.
@@ -370,7 +367,7 @@ Revisions and views
 Revision A ships as signed off.
 Revision B is the hold and transition ECO on A's final database, with macros, flops, pins and outline unchanged.
 
-.. list-table:: Revisions, ``run12``
+.. list-table:: Revisions, ``run17``
    :header-rows: 1
 
    * - item
@@ -383,20 +380,20 @@ Revision B is the hold and transition ECO on A's final database, with macros, fl
      - 1.2 ns
      - 0.8 ns (``eco/dsrx_b.sdc``, read after each mode's SDC)
    * - ``clk_core`` pin
-     - drives the root buffer ``clk_core_root`` (``sg13g2_buf_16``) about 28 um from the pin
+     - drives the root buffer ``clk_core_root`` (``sg13g2_buf_16``) about 25 um from the pin
      - the same; B changes no clock cell
    * - sign-off setup, hold (worst)
-     - +0.176 ns, +0.031 ns
-     - +0.215 ns, +0.029 ns
+     - +0.064 ns, +0.019 ns
+     - +0.067 ns, +0.022 ns
    * - instances
-     - 123,698 placed
-     - 1,295 added, 390 resized or moved, none removed (1.36% of A's, ``make check-eco``)
+     - 124,396 placed
+     - 1,356 added, 374 resized or moved, none removed (1.39% of A's, ``make check-eco``)
    * - workload power
-     - 117.4 mW
-     - 118.5 mW
+     - 117.5 mW
+     - 118.4 mW
    * - views
-     - ``make views BUILD=build/run12``, in ``build/run12/views``
-     - ``make views-b BUILD=build/run12``, in ``build/run12/b/views``
+     - ``make views BUILD=build/run17``, in ``build/run17/views``
+     - ``make views-b BUILD=build/run17``, in ``build/run17/b/views``
 
 Both view sets hold the same files, written from that revision's final database and extraction, each corner in a session of its own.
 
@@ -420,12 +417,12 @@ Both view sets hold the same files, written from that revision's final database 
 
 The SDC view holds the ``func`` mode only, and its port delays refer to an internal register's clock pin, which exists in the netlist view but not in the timing model.
 With the timing model, the chip uses the budgets of the table above and the shift constraints of ``flow/dsrx_shift.sdc``.
-``make check-views`` and ``make check-views-b`` (run by ``make handoff`` on ``run12``) compared each timing model with the flat timing of its final database at the same corner, both without the SDC's derate.
+``make check-views`` and ``make check-views-b`` (run by ``make handoff`` on ``run17``) compared each timing model with the flat timing of its final database at the same corner, both without the SDC's derate.
 They compared 736 figures at each of the slow, typical and fast corners in each revision (input setup and hold against each clock, clock to output at the maximum and minimum), and none was beyond the limit.
-The largest difference is 1.6 ps, at the maximum clock to output of ``mac_data0[47]`` at the slow corner, in A and in B alike.
+The check prints its figures in ns to three places. The largest difference it printed is 2 ps, at the maximum clock to output of ``mac_mpcp_time[29]`` at the slow corner in B, and 1 ps in A.
 They did not compare the supply pins, the clock pins (the reference of every other figure), the resets (bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot express) and ``scan_en`` and ``test_mode`` (held by case analysis in ``func``).
 The models carry no on-chip variation, and the chip applies its own derate on top of them.
-The share that the SDC's 5% derate adds in the flat timing is largest at ``rx_valid`` for input setup (+0.343 ns in A and +0.341 ns in B at the slow corner, +0.136 ns at the fast one), at ``rx_data[23]`` for input hold (+0.261 ns in A and +0.262 ns in B slow, +0.105 ns fast) and at ``scan_out[0]`` for clock to output (up to +/-0.283 ns slow, +/-0.114 ns fast).
+The share that the SDC's 5% derate adds in the flat timing is largest at ``rx_valid`` for input setup (+0.337 ns in A and +0.335 ns in B at the slow corner, +0.132 ns at the fast one), at ``scan_in[1]`` for input hold (+0.291 ns in A and +0.287 ns in B slow, +0.118 and +0.117 ns fast) and at ``scan_out[0]`` for clock to output (up to +/-0.305 ns slow, +/-0.122 ns fast).
 The comparison is made at the slews and loads the models were written for, so it does not test them elsewhere.
 In each revision the LEF's 376 pins, with 479 rectangles, match the GDS's 479 pin shapes (``check-lef-pins``).
 
@@ -437,9 +434,9 @@ Each corner runs in a session of its own, for example for revision B at the slow
 
 ::
 
-   FIGURES_CORNER=slow FIGURES_DB=build/run12/b/final.odb FIGURES_SPEF=build/run12/b/4_final \
+   FIGURES_CORNER=slow FIGURES_DB=build/run17/b/final.odb FIGURES_SPEF=build/run17/b/4_final \
        FIGURES_SDC="flow/dsrx_func.sdc eco/dsrx_b.sdc" \
        openroad -no_init -exit -threads 2 scripts/integration_figures.tcl
 
-``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run12/final.odb``, the extraction ``build/run12/results/final`` and the SDC ``flow/dsrx_func.sdc``.
+``FIGURES_CORNER`` is ``slow``, ``typ`` or ``fast``, and for revision A the database is ``build/run17/final.odb``, the extraction ``build/run17/results/final`` and the SDC ``flow/dsrx_func.sdc``.
 The keep-out distances, the IR drop and the scan chains come from the GDS, the sign-off and the scan shift simulation instead.

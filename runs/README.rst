@@ -238,12 +238,30 @@ Hold is not judged before the clock tree.
      - 0 (incremental global route)
      - 0 router violations; sign-off DRC 0 on the kit's main rules
      - 1,778,034 standard cells
+   * - ``run17``
+     - ``8938587``: ``run16``'s RTL and flow with ``sg13g2_buf_1`` kept out of the routed rounds' repair (``0131c6e``); ``make signoff``, ``make release`` and ``make handoff`` in a clean clone at 12 threads from an empty build folder, built from ``51ce733`` and moved to ``8938587`` (empty pending list) before its sign-off runs; the release run of 1.4 (record)
+     - final databases of A and B, GDS, views, whole sign-off runs and release runs; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - -0.266 placed, -0.097 after the tree, -0.411 after global-route repair, -0.331 extracted before the ECO, -0.083, +0.062 and +0.059 after the three rounds (flow), +0.064 (sign-off)
+     - 0.000 final
+     - +0.031 final (flow), +0.019 at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 1,756,755 standard cells, 56% final
+   * - ``run17`` B
+     - as ``run14`` B, on ``run17``'s A
+     - final database, GDS, views, whole sign-off run and release run; SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - -0.014 after round 1, +0.064 after round 4 (flow), +0.067 (sign-off)
+     - 0.000 after rounds 2 to 4
+     - +0.030 final (flow), +0.022 at sign-off
+     - 0 (incremental global route)
+     - 0 router violations; sign-off DRC 0 on the kit's main rules
+     - 1,778,453 standard cells
 
 Releases
 --------
 
 A release is named by two commits: the one its release run was built from, which gives its figures, and the one that records its verdicts.
-The commits between them change only documents, and for 1.3 also the recipe of the global placement mode file, which writes the same file (record of ``run14``).
+The commits between them change only documents and the sign-off's record ``runs/signoff.csv``, and for 1.3 also the recipe of the global placement mode file, which writes the same file (record of ``run14``).
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +291,11 @@ The commits between them change only documents, and for 1.3 also the recipe of t
      - ``6b1946a``
      - ``9f342fa``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
+   * - 1.4
+     - ``run17``
+     - ``8938587``
+     - the commit that adds this row
+     - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and each later release likewise from its own commit.
 The release runs of 1.1 and 1.2 were started again from changed stages on newer commits, and their sign-off runs and checks ran at ``168015d`` and ``ccf332b`` (records of ``run11`` and ``run12``).
@@ -280,16 +303,17 @@ The release runs of 1.1 and 1.2 were started again from changed stages on newer 
 Release 1.3 is that design with the flow of ``30596d6``, and its release run ``run14`` built and signed it off from an empty build folder in one script, with no stage started again.
 Its ``make release`` was started a second time, eight minutes after its first start had stopped in its first second beside ``make handoff`` (record of ``run14``).
 The RTL of ``bb36ef0`` mends three receive-path defects of 1.3 for a release 1.4, but its release run ``run15`` did not close revision A's setup and was stopped (record of ``run15``).
-With the held read value's register taken from the slot fields (``cb25e46``), the release run ``run16`` met setup and hold at both levels, and revision B passed its sign-off, but revision A failed the transition limit on one net that the routed rounds' own repair left with a ``sg13g2_buf_1``. So 1.4 is not released, ``make release`` did not run, and ``signoff/pending`` lists that check of ``dsrx`` (record of ``run16``).
+With the held read value's register taken from the slot fields (``cb25e46``), the release run ``run16`` met setup and hold at both levels, and revision B passed its sign-off, but revision A failed the transition limit on one net that the routed rounds' own repair left with a ``sg13g2_buf_1``. So ``run16`` did not give 1.4 (record of ``run16``).
+Release 1.4 is the RTL of ``cb25e46`` with the routed rounds of ``0131c6e``, which keep ``sg13g2_buf_1`` out of their repair. Its release run ``run17`` was built from ``51ce733`` and moved to ``8938587`` before its sign-off runs; the two differ only in ``signoff/pending``, which ``8938587`` empties, so ``8938587`` builds the same databases and signs them off (record of ``run17``).
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``dcd3367``, the last change to ``rtl/`` and ``design.json``, and the freeze was declared in commit ``8a3e0ec``.
 A later RTL change needs a reason from a report, a review or a failing test.
-The RTL has changed twice since.
+The RTL has changed three times since.
 For release 1.2 it gained the clock gate on the configuration registers of ``u_mgmt/u_regs``, whose reason is the 1.09 mW that ``run9``'s power breakdown gives them (plan, Power).
-At commit ``bb36ef0``, towards release 1.4, it mends three receive-path defects of 1.3, each with a unit test that fails on 1.3's RTL: the descrambler's history at codeword lock, blocks cut short by two idle cycles or more, and a register read overtaken by its own frame's commit (record of ``run15``).
+At commit ``bb36ef0``, for release 1.4, it mends three receive-path defects of 1.3, each with a unit test that fails on 1.3's RTL: the descrambler's history at codeword lock, blocks cut short by two idle cycles or more, and a register read overtaken by its own frame's commit (record of ``run15``).
 At commit ``cb25e46`` the held value of that read takes its register from the frame's slot fields, with no flop added, because its select through the read launch missed setup in ``run15`` (record of ``run16``).
 
 The outline at the freeze came from ``run5``.
@@ -323,7 +347,7 @@ Known weaknesses
 * The ``u_mgmt`` lane data registers and the frame units' answer registers are on the free clock. Each costs under 1 mW (``run9``), so none was gated (plan, Power). From release 1.2 the configuration registers of ``u_mgmt/u_regs`` are gated on their write enable and in reset, since both testbenches start with the reset low and give it no falling edge.
 * The design is about three times the planned 34,000 cells, and close to the sign-off's size bar (plan, Size).
 * P is 13 because the Forney section waits for the search decision, which costs about four cycles of latency (plan, Pipeline and latency).
-* The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports. The 16 core chains have room for 9,600 flops, and the RTL of ``bb36ef0`` has 9,579 of them. A first version of its fixes added 253 flops and gave chains of 615, which CI's floorplan and scan-shift checks caught, so the fixes were rebuilt to add 6 (record of ``run15``).
+* The scan chains hold up to 599 of their 600 flops (integration notes, Scan), so a few more flops need another chain and two more scan ports. The 16 core chains have room for 9,600 flops, and the RTL of 1.4 has 9,579 of them. A first version of its fixes added 253 flops and gave chains of 615, which CI's floorplan and scan-shift checks caught, so the fixes were rebuilt to add 6 (record of ``run15``).
 * The conflict terms of the held management read cover a read in flight in either of the two return stages before the last, or launched in the commit cycle itself. In the management unit bench all 8,744 conflicts of the 64-octet frames of ``read_after_write_same_frame`` fall on the later stage. A read in slot 38 of a management frame of 55 to 59 octets is still in the earlier stage at the commit, and no test reaches a read launched in the commit cycle. The test ``short_read_after_write_same_frame`` sends such frames, 55 to 60 octets long, and its reads were in the earlier stage at 138 commits and in the later at 550 (the management suite, ``tests/unit/mgmt/run.sh``, at commit ``9892014``).
 * The top-level testbench has no gap of two idle cycles after a short block 26 and no read that its own frame's commit overtakes. Those paths are tested only by the unit suites ``rx`` and ``mgmt``, and line coverage of the top-level bench leaves out the held management read.
 * Verilator 5.046 fills only the first element of an array pattern built from function calls. In the management unit bench the tests ``bad_frames`` and ``parity`` set their three command slots in that form, so slots 1 and 2 of those frames do nothing and the two tests check less than they seem to. They pass, and they were left as they are.
@@ -331,12 +355,13 @@ Known weaknesses
 * The pad position of IEEE 802.3 Clause 76 and the CRC8 bit order are taken as the plan and the interface document state them. The clause text was not at hand to check them against.
 * The resizer judges the nets it changes by estimates, so the routed ECO places buffers by rule from the extracted figures and runs three times (plan, Floorplan). On ``run11`` the second round still lost 0.164 ns from its estimate to its extraction, and the third round closed it. The plan derives the rounds' thresholds (Routed ECO thresholds), and from release 1.2 the scripts use the derived figures (0.17 ns for the clock-edge count, 2% for B's touch-up band). On ``run12`` the third round sized one small buffer with no insertion before it, and the following ``repair_design`` stopped with ``EST-0104``. From ``run13`` the rule itself reads the extraction again whenever it sized a buffer and inserted none, in every round of A and B.
 * The tree stage builds the whole clock tree, and no routed ECO round changes a clock cell or net (on ``run11`` the clock cells of the final database equal those before the ECO). The level-by-level tree leaves the groups' means 3.64 to 3.96 ns apart at the slow corner on estimates, and the register clock pins of ``run11`` arrive over 0.92 ns at the slow corner, so the port registers lie within 0.423 ns (A) and 0.467 ns (B) of their mean against the 0.5 ns bar.
+* The tree stage's port register report leaves the scan ports out, while the sign-off counts the scan ports' registers as well (370 port registers in ``func``, against the 338 that the tree stage counts). In ``run16`` and ``run17`` the furthest of them is the last flop of chain 0, ``u_cwbuf/g_slice[2].u_slice/read_data[11]``, 0.478 ns (A) and 0.443 ns (B) after the mean at the slow corner, within 0.022 ns of the 0.5 ns bar, where the tree stage printed +0.064 ns on placement estimates for the registers it counts (record of ``run17``).
 * Removing rebuffer chains once the design is routed globally crashed the router in ``run7``, so after global routing they are only reported and stay in place (records of ``run7`` and ``run8``).
 * The SRAM branch leads the register tree by more than the planned 1.0 ns at the slow corner, because the fast-corner lead must stay above 0.45 ns and the branch's delay falls more from slow to fast than the tree's. On ``run7`` the fast lead had ended at 0.437 ns, on ``run9`` it read 0.577 ns (A) and 0.576 ns (B), and on ``run11`` 0.611 ns (A) and 0.612 ns (B), with 1.656 and 1.653 ns at the slow corner.
 * Revision B takes four ECO rounds where A takes three, the last one for what lies within 2% of a limit (plan, Revision B).
-* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B). A's routed rounds do the same. In ``run16`` the third round split a net so with a ``sg13g2_buf_1`` judged on placement estimates, after its rule had sized the net's driver from the extraction, and that buffer drove about 600 um of routed wire and six diodes at 1.46 ns, over the 1.2 ns limit, so A failed its sign-off. From commit ``0131c6e`` A's rounds repair without ``sg13g2_buf_1``, which closed that net in a probe of the third round, and no release run has that flow yet (record of ``run16``).
+* The resizer counts antenna diodes as loads when it repairs fanout, while the sign-off leaves them out, so B's rounds split a few nets that needed no split (record of ``run7`` B). A's routed rounds do the same. In ``run16`` the third round split a net so with a ``sg13g2_buf_1`` judged on placement estimates, after its rule had sized the net's driver from the extraction, and that buffer drove about 600 um of routed wire and six diodes at 1.46 ns, over the 1.2 ns limit. From commit ``0131c6e`` A's rounds repair without ``sg13g2_buf_1``, and ``run17`` ended with no pin over the limit (worst 1.174 ns at the sign-off), but the rounds still split by a fanout that counts the diodes (records of ``run16`` and ``run17``).
 * B's 0.8 ns transition limit stands in ``eco/dsrx_b.sdc``, because the locked limits fix 1.2 ns (plan, Revision B).
-* In the RTL comparison, 43 of the 31,095 compare points (the solvers' ``b_delta`` registers among them) rest on 20,000 random cycles rather than a proof (``run11``).
+* In the RTL comparison, 42 of the 31,113 compare points (the solvers' ``b_delta`` registers among them) rest on 64 random runs of 20,000 cycles rather than a proof (``run17``).
 * Up to ``run4`` the scan chains were ordered in columns across the whole die by a sort with its keys the wrong way round, which doubled the routed wire length and caused most of the overflow of ``run2`` to ``run4`` (record of ``run4``).
 * The sign-off's DRC runs the kit's main rule set only. The extra rule sets ran for over 1.5 hours on ``run5``'s GDS without ending and have not been run since, and density was not checked.
 * ``make check-views`` compares the Liberty views with the flat timing without the SDC's derate, at the slews and loads the models were written for (integration notes, Revisions and views).
@@ -427,6 +452,10 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 8
      - nothing
      - 889
+   * - ``8938587``
+     - 3
+     - ``run17``'s first revision B round at 12 threads
+     - 1,038
 
 Records
 -------
@@ -451,4 +480,5 @@ Records
    run14
    run15
    run16
+   run17
    mutants

@@ -86,6 +86,7 @@ No stage stopped or was started again, and no database was edited or touched by 
      -
    * - ``make signoff`` (both sign-off runs and the own checks)
      - 02:18 (from 01:30:30)
+     -
 
 From an empty build folder to A's final database took 2 h 2 min, and to both final databases 2 h 54 min, beside a CI run at three threads for part of the time (``run14``: 1 h 36 min and 2 h 22 min).
 The second routed round took 19 minutes, against 9 in ``run14``, most of it in setup repair without rebuffering.

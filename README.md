@@ -8,25 +8,19 @@ Revision B (`dsrx_b`) is a hold and transition ECO on the routed database of rev
 
 ![dsrx, final database](runs/layout_final.png)
 
-The picture shows the final database of revision A in `run14`. The nine codeword buffer SRAMs lie in the south, with the outer row's capture and correction flops between their two rows, and the two bitmap SRAMs lie on the north edge.
+The picture shows the final database of revision A in `run17` (`make picture BUILD=build/run17 PLACED=final`). The nine codeword buffer SRAMs lie in the south in two rows, with 31,916 cells in the channel between them (`make check-floorplan`), and the two bitmap SRAMs lie on the north edge.
 
 ## Status
 
-Release 1.3 of both revisions is signed off, and it is the design to integrate.
-The RTL at the head of the repository (commit `cb25e46` and later) mends three receive-path defects of 1.3 towards a release 1.4: the descrambler's history at each codeword lock, blocks cut short by two idle cycles or more, and a management read overtaken by its own frame's commit.
-Each fix has a unit test that fails on 1.3's RTL, and the top-level testbench and CI pass, with the latency (106 cycles) and throughput (27.298 cycles a codeword) of 1.3.
-That RTL is laid out but not signed off.
-Its release run `run16` met setup and hold at both levels (+0.066 and +0.026 ns for A at sign-off), and revision B passed its sign-off, but revision A failed the transition check on one net of the codeword buffer's write address, at 1.457 ns against the 1.2 ns limit.
-The routed rounds' own fanout repair had split that net with a `sg13g2_buf_1`, so 1.4 is not released, `make release` did not run, and `signoff/pending` lists that check (runs, record of `run16`).
-The figures below are those of release 1.3.
+Release 1.4 of both revisions is signed off, and it is the design to integrate.
+It mends three receive-path defects of 1.3 in the RTL: the descrambler's history at each codeword lock, blocks cut short by two idle cycles or more, and a management read overtaken by its own frame's commit.
+Each fix has a unit test that fails on 1.3's RTL, and the latency (106 cycles) and throughput (27.298 cycles a codeword) are those of 1.3.
+Release 1.4 is a new layout of both revisions from an empty build folder, not an ECO on 1.3's databases, and its routed ECO rounds keep `sg13g2_buf_1` out of their repair.
 
-Release 1.3's release run `run14` built both revisions and ran `make signoff`, `make release` and `make handoff` in a clean clone of commit `6b1946a`, from an empty build folder at the pinned 12 threads, with no stage started again.
-`make release` gave SIGNOFF PASS with the release bars for `dsrx` (30 passed) and `dsrx_b` (31 passed), with nothing open, and the project's own checks and the hand-off checks passed.
-Its first start had stopped in its first second on a clash with `make handoff` in the build folder, which commit `477d587` removes, and it was started again by hand on the same databases (runs, record of `run14`).
-Commit `9f342fa` records the verdicts.
-
-Release 1.3 has the design of 1.2, with the same figures. It adds the tree stage's typical-corner pass, the hold stop of the SRAM lead loop and clock gate copies, and the routed ECO's second read of the extraction.
-The release runs of 1.1 and 1.2 were each started again from a changed stage, so `run14` is the first release run of the new clock tree that built every stage in one go.
+Release 1.4's release run `run17` built both revisions and ran `make signoff`, `make release` and `make handoff` in a clean clone from an empty build folder at the pinned 12 threads, in one script with no stage started again.
+The clone was built from commit `51ce733` and moved to commit `8938587` before its sign-off runs began; the two differ only in `signoff/pending`, which `8938587` empties, so `8938587` builds the same databases and is the commit that gives its figures.
+`make release` gave SIGNOFF PASS with the release bars for `dsrx` (30 passed) and `dsrx_b` (31 passed), with nothing open, and the project's own checks and the hand-off checks passed (runs, record of `run17`).
+The commit that adds this row records the verdicts.
 
 | release | release run | figures from | verdicts recorded in |
 |---|---|---|---|
@@ -34,16 +28,17 @@ The release runs of 1.1 and 1.2 were each started again from a changed stage, so
 | 1.1 | `run11` | `168015d` | `33f87aa` |
 | 1.2 | `run12` | `ccf332b` | `8c04f64` |
 | 1.3 | `run14` | `6b1946a` | `9f342fa` |
+| 1.4 | `run17` | `8938587` | this row's commit |
 
 Every release builds again from its commit, for example 1.0 with `git checkout 83cf005`, then `make signoff` and `make release`.
+The release runs `run15` and `run16` of the same fixes did not sign off (revision A's setup, then one net over the transition limit), and their records give why.
 
 ## What is open
 
-- Release 1.4 is not signed off. Revision A of `run16` has one net over the transition limit, which a `sg13g2_buf_1` from the routed rounds' fanout repair drives. From commit `0131c6e` those rounds keep `sg13g2_buf_1` out of that repair, and a probe of the third round on `run16`'s routed database then left no pin over the limit, but no release run has that flow yet. A new release run from an empty build folder, with `make release` and `make handoff`, is the next step.
-- The clock groups still arrive over a spread of 0.80 ns at the slow corner, so the port registers lie within 0.331 ns (A) and 0.298 ns (B) of their mean clock arrival in `func`, against the 0.5 ns bar (1.0 had 0.313 ns).
+- The register clock pins still arrive over a spread of 0.77 ns at the slow corner, so the port registers lie within 0.478 ns (A) and 0.443 ns (B) of their mean clock arrival in `func`, against the 0.5 ns bar (1.3 had 0.331 ns). The furthest is the last flop of scan chain 0, which the tree stage's own port register report leaves out.
 - The tree stage judges clock slew at the typical corner on placement estimates, and one gate clock pin read 1.96 times its estimate after routing, so only the sign-off judges the routed clock slew.
 - The sign-off's DRC ran the kit's main rule set only. The extra rule sets and the density rules were not run, and metal fill is left to the chip.
-- 43 of the RTL comparison's 31,095 compare points rest on random cycles rather than a proof.
+- 42 of the RTL comparison's 31,113 compare points rest on random cycles rather than a proof.
 - No scan test patterns were generated, so the fault coverage is not known. The scan shift is simulated through every chain.
 - The macros' BIST is tied off and cannot be run by the chip.
 - Two mutants survive the sign-off's mutant check. Our own formal checks prove both equivalent to the original.
@@ -55,25 +50,25 @@ The other weaknesses of the design and the flow are listed with the runs (Runs, 
 
 Measured by the release run's whole sign-off run, unless the row names another source.
 
-| target | specification | 1.0 (`run9`) | 1.3 (`run14`) |
+| target | specification | 1.0 (`run9`) | 1.4 (`run17`) |
 |---|---|---|---|
-| core clock | 137.5 MHz, slow corner, 5% OCV, 220 ps setup uncertainty | +0.105 ns setup slack | +0.176 ns |
+| core clock | 137.5 MHz, slow corner, 5% OCV, 220 ps setup uncertainty | +0.105 ns setup slack | +0.064 ns |
 | throughput | at most 27.3 cycles a codeword, 16 errors in each | 27.298 (bench, `workload`) | 27.298 |
 | latency | at most 110 cycles, constant | 106 in every run of the bench | 106 |
-| hold | 40 ps uncertainty, slow and fast corners | +0.028 ns (fast), both modes | +0.031 ns (fast), both modes |
-| workload power | at most 135 mW (typical corner) | 160.7 mW | 117.4 mW |
-| clock power | at most 30 mW | 56.7 mW | 15.6 mW |
-| clock cells | at most 2,500, clock gates aside (`make check-clock-tree`) | 5,499 | 2,208 |
-| clock tree | 8 loads a driver, clock slew at most 150 ps (typical) | at most 8 loads, 93.6 ps | at most 8 loads, 106.1 ps |
-| SRAM clock lead | about 1.0 ns at slow, at least 0.45 ns at fast | 1.488 and 0.577 ns (`make sram-lead`) | 1.698 and 0.628 ns |
-| port budgets | 2.6 ns in, 3.6 ns out | port registers within 0.313 ns (`func`) and 0.375 ns (`shift`) of the mean clock arrival | 0.331 ns (`func`) and 0.401 ns (`shift`) |
-| max transition | 1.2 ns | worst 1.169 ns, no load or fanout miss | worst 1.149 ns, no load or fanout miss |
+| hold | 40 ps uncertainty, slow and fast corners | +0.028 ns (fast), both modes | +0.019 ns (fast), both modes |
+| workload power | at most 135 mW (typical corner) | 160.7 mW | 117.5 mW |
+| clock power | at most 30 mW | 56.7 mW | 15.9 mW |
+| clock cells | at most 2,500, clock gates aside (`make check-clock-tree`) | 5,499 | 2,292 |
+| clock tree | 8 loads a driver, clock slew at most 150 ps (typical) | at most 8 loads, 93.6 ps | at most 8 loads, 112.8 ps |
+| SRAM clock lead | about 1.0 ns at slow, at least 0.45 ns at fast | 1.488 and 0.577 ns (`make sram-lead`) | 1.687 and 0.627 ns |
+| port budgets | 2.6 ns in, 3.6 ns out | port registers within 0.313 ns (`func`) and 0.375 ns (`shift`) of the mean clock arrival | 0.478 ns (`func`) and 0.478 ns (`shift`) |
+| max transition | 1.2 ns | worst 1.169 ns, no load or fanout miss | worst 1.174 ns, no load or fanout miss |
 | modes | functional and scan shift | both timed, shift simulated through 17 chains of at most 599 flops | the same |
 | outline | 1.6:1, long side west to east, 48%, fixed at RTL freeze | die 2,669.28 x 1,678.32 um, 1.600:1, 48.07% at the floorplan, 59% final | the same outline, 56% final |
-| routing | Metal1 to Metal5 | no overflow, no router or antenna violation, 8.01 m of wire, LVS and main DRC rules pass | the same, 7.85 m of wire |
-| static IR drop | 3% per rail | 0.083% on `VDD`, 0.074% on `VSS` | 0.076% and 0.067% |
-| size | about 34,000 cells planned | 99,987 cells after synthesis, 92,324 logic cells (bar 102,000) | 99,910 cells after synthesis, 92,268 logic cells |
-| coverage | 90% line and branch | 99.0% and 98.8% | 99.0% and 98.8% |
+| routing | Metal1 to Metal5 | no overflow, no router or antenna violation, 8.01 m of wire, LVS and main DRC rules pass | the same, 7.89 m of wire |
+| static IR drop | 3% per rail | 0.083% on `VDD`, 0.074% on `VSS` | 0.090% and 0.070% |
+| size | about 34,000 cells planned | 99,987 cells after synthesis, 92,324 logic cells (bar 102,000) | 100,452 cells after synthesis, 92,588 logic cells |
+| coverage | 90% line and branch | 99.0% and 98.8% | 99.0% and 98.6% |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | RTL comparison | final netlist matches the RTL | met (see What is open) | met |
 | gate-level simulation | bench on the synthesised and final netlists | 24 of 24 items pass | 24 of 24 |
@@ -82,18 +77,18 @@ Measured by the release run's whole sign-off run, unless the row names another s
 
 Measured by revision B's whole sign-off run of the release run, unless the row names another source.
 
-| target | specification | 1.0 (`run9`) | 1.3 (`run14`) |
+| target | specification | 1.0 (`run9`) | 1.4 (`run17`) |
 |---|---|---|---|
-| hold | 60 ps uncertainty, slow and fast corners | +0.028 ns (fast), both modes | +0.029 ns (fast), both modes |
-| max transition | 0.8 ns on every net | no pin over 0.8 ns or a lower limit of its own | worst 0.738 ns |
-| setup | not negative | +0.167 ns | +0.215 ns |
-| instances touched | at most 4% | 1.38% (`make check-eco`) | 1.36% (1,685 of 123,709) |
-| hold buffers | under 8% of the standard-cell area | 0.216% (`make check-eco`) | 0.182% |
+| hold | 60 ps uncertainty, slow and fast corners | +0.028 ns (fast), both modes | +0.022 ns (fast), both modes |
+| max transition | 0.8 ns on every net | no pin over 0.8 ns or a lower limit of its own | worst 0.781 ns |
+| setup | not negative | +0.167 ns | +0.067 ns |
+| instances touched | at most 4% | 1.38% (`make check-eco`) | 1.39% (1,730 of 124,407) |
+| hold buffers | under 8% of the standard-cell area | 0.216% (`make check-eco`) | 0.216% |
 | macros, clock tree, flops | in place | none moved, resized or removed | the same |
 | outline, pins, latency | as A | unchanged, latency 106 cycles | the same |
 | equivalence | final netlist equals the synthesised one, and A's logic but for buffers and sizes | met | met |
-| workload power | | 161.9 mW | 118.5 mW |
-| SRAM clock lead | as A | 1.482 and 0.576 ns (`make sram-lead`) | 1.674 and 0.621 ns |
+| workload power | | 161.9 mW | 118.4 mW |
+| SRAM clock lead | as A | 1.482 and 0.576 ns (`make sram-lead`) | 1.690 and 0.627 ns |
 
 ## Building
 
