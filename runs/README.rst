@@ -294,7 +294,7 @@ The commits between them change only documents and the sign-off's record ``runs/
    * - 1.4
      - ``run17``
      - ``8938587``
-     - the commit that adds this row
+     - ``e741933``
      - SIGNOFF PASS with ``--release`` for ``dsrx`` and ``dsrx_b``
 
 Release 1.0 builds again from its commit with ``git checkout 83cf005``, then ``make signoff`` and ``make release``, and each later release likewise from its own commit.

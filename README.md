@@ -20,7 +20,7 @@ Release 1.4 is a new layout of both revisions from an empty build folder, not an
 Release 1.4's release run `run17` built both revisions and ran `make signoff`, `make release` and `make handoff` in a clean clone from an empty build folder at the pinned 12 threads, in one script with no stage started again.
 The clone was built from commit `51ce733` and moved to commit `8938587` before its sign-off runs began; the two differ only in `signoff/pending`, which `8938587` empties, so `8938587` builds the same databases and is the commit that gives its figures.
 `make release` gave SIGNOFF PASS with the release bars for `dsrx` (30 passed) and `dsrx_b` (31 passed), with nothing open, and the project's own checks and the hand-off checks passed (runs, record of `run17`).
-The commit that adds this row records the verdicts.
+Commit `e741933` records the verdicts.
 
 | release | release run | figures from | verdicts recorded in |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The commit that adds this row records the verdicts.
 | 1.1 | `run11` | `168015d` | `33f87aa` |
 | 1.2 | `run12` | `ccf332b` | `8c04f64` |
 | 1.3 | `run14` | `6b1946a` | `9f342fa` |
-| 1.4 | `run17` | `8938587` | this row's commit |
+| 1.4 | `run17` | `8938587` | `e741933` |
 
 Every release builds again from its commit, for example 1.0 with `git checkout 83cf005`, then `make signoff` and `make release`.
 The release runs `run15` and `run16` of the same fixes did not sign off (revision A's setup, then one net over the transition limit), and their records give why.
