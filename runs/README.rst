@@ -456,6 +456,10 @@ Each time below is a clean clone passing all eight steps of ``bash .ci/run``.
      - 3
      - ``run17``'s first revision B round at 12 threads
      - 1,038
+   * - ``a57c3da``, release 1.4
+     - 8
+     - nothing
+     - 735
 
 Records
 -------
